@@ -377,6 +377,32 @@ synth-top floorplan-top place-top early-top:
 endif
 
 # -----------------------------------------------------------------------------
+# Sign-off of every level
+# -----------------------------------------------------------------------------
+
+# Each level from its RTL to GDS and the sign-off command on it, the tile
+# first, since the top's run reads the tile's verdict. The project's own
+# checks follow, each a target that OWN_CHECKS names. Every step runs even
+# when one before it failed, and the target fails at the end if any did.
+SIGNOFF_STEPS   = signoff-tile signoff-top $(OWN_CHECKS)
+
+.PHONY: signoff signoff-tile signoff-top
+signoff:
+	@rm -f $(BUILD)/signoff_failed
+	@for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    $(MAKE) --no-print-directory $$step || echo $$step >> $(BUILD)/signoff_failed; \
+	done
+	@if [ -s $(BUILD)/signoff_failed ]; then echo "make signoff failed in:" $$(cat $(BUILD)/signoff_failed); exit 1; fi
+	@echo "make signoff: every level and own check passed"
+
+signoff-tile: gds-tile views-tile
+	signoff run signoff/shadow_tile.toml --out $(BUILD)/signoff/shadow_tile -j $(SIGNOFF_CORES)
+
+signoff-top: gds-top
+	signoff run signoff/atlas_binner.toml --out $(BUILD)/signoff/atlas_binner -j $(SIGNOFF_CORES)
+
+# -----------------------------------------------------------------------------
 # Simulation and models
 # -----------------------------------------------------------------------------
 
