@@ -377,6 +377,16 @@ synth-top floorplan-top place-top early-top:
 endif
 
 # -----------------------------------------------------------------------------
+# Own checks on the routed levels
+# -----------------------------------------------------------------------------
+
+# Each include adds its targets to OWN_CHECKS
+-include tb/scan.mk
+-include tb/reset.mk
+-include scripts/checks.mk
+-include scripts/drop.mk
+
+# -----------------------------------------------------------------------------
 # Sign-off of every level
 # -----------------------------------------------------------------------------
 
