@@ -264,3 +264,42 @@ $(TOP_FINAL)/atlas_binner.gds &: $(STAMPS)/gds-top
 image-routed-top: $(TOP_FINAL)/atlas_binner.def $(TOP_FLOW)/image.tcl
 	DESIGN_DEF=$(TOP_FINAL)/atlas_binner.def DESIGN_IMAGE=$(TOP)/routed.png TILE_LEF=$(TILE_LEF) IMAGE_WIDTH=480 \
 	QT_QPA_PLATFORM=offscreen openroad -exit $(TOP_FLOW)/image.tcl > $(TOP)/routed_image.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Views of the top and the hand-off set
+# -----------------------------------------------------------------------------
+
+# Abstract and timing views of the routed top with extracted parasitics,
+# each corner in a session of its own
+TOP_VIEWS      := $(TOP)/views
+
+.PHONY: views-top handoff
+views-top: $(TOP_VIEWS)/atlas_binner.lef $(TOP_VIEWS)/atlas_binner_fast.lib $(TOP_VIEWS)/atlas_binner_typical.lib
+
+$(TOP_VIEWS)/atlas_binner.lef $(TOP_VIEWS)/atlas_binner_slow.lib &: $(TOP_FINAL)/atlas_binner.odb scripts/top_views.tcl $(TOP_SDC) $(TILE_LIB_SLOW)
+	@mkdir -p $(TOP_VIEWS)
+	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb DESIGN_SDC=$(TOP_SDC) VIEW_CORNER=slow TILE_VIEWS=$(TILE_VIEWS) \
+	VIEW_LIB=$(TOP_VIEWS)/atlas_binner_slow.lib VIEW_LEF=$(TOP_VIEWS)/atlas_binner.lef \
+	$(call pnr_script,scripts/top_views.tcl,$(TOP_VIEWS)/slow.log)
+
+$(TOP_VIEWS)/atlas_binner_%.lib: $(TOP_FINAL)/atlas_binner.odb scripts/top_views.tcl $(TOP_SDC) $(TILE_VIEWS)/shadow_tile_%.lib
+	@mkdir -p $(TOP_VIEWS)
+	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb DESIGN_SDC=$(TOP_SDC) VIEW_CORNER=$* TILE_VIEWS=$(TILE_VIEWS) \
+	VIEW_LIB=$@ $(call pnr_script,scripts/top_views.tcl,$(TOP_VIEWS)/$*.log)
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, gathered for
+# integration. The SDC of a view is the functional one without its driving
+# cells, as the view was written from it.
+HANDOFF        := $(BUILD)/handoff
+
+handoff: views-tile views-top gds-tile gds-top
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/shadow_tile $(HANDOFF)/atlas_binner
+	cp $(TILE_FINAL)/shadow_tile.gds $(TILE_FINAL)/shadow_tile.v $(TILE_VIEWS)/shadow_tile.lef \
+	   $(TILE_VIEWS)/shadow_tile_*.lib $(TILE_VIEWS)/shadow_tile_*.spef $(HANDOFF)/shadow_tile/
+	cp $(TOP_FINAL)/atlas_binner.gds $(TOP_FINAL)/atlas_binner.v $(TOP_VIEWS)/atlas_binner.lef \
+	   $(TOP_VIEWS)/atlas_binner_*.lib $(TOP_VIEWS)/atlas_binner_*.spef $(HANDOFF)/atlas_binner/
+	cp $(TILE_VIEWS)/shadow_tile_slow.sdc $(HANDOFF)/shadow_tile/shadow_tile.func.sdc
+	cp $(TOP_VIEWS)/atlas_binner_slow.sdc $(HANDOFF)/atlas_binner/atlas_binner.func.sdc
+	cp constraints/shadow_tile.scan_shift.sdc $(HANDOFF)/shadow_tile/
+	cp constraints/atlas_binner.scan_shift.sdc $(HANDOFF)/atlas_binner/
+	@ls -l $(HANDOFF)/*
