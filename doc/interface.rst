@@ -380,7 +380,8 @@ the same cycle. The port handles one access at a time. When a read and a write
 are both waiting, the kind not served last goes first, and its response
 precedes the other's acceptance, so accesses to one address take effect in
 that order. Each access gets its response once the register has been read or
-written.
+written. The response codes and the read data are defined only while their
+valid is high, and they stay unknown after a reset until the first response.
 
 Table 9 gives the responses.
 
