@@ -32,6 +32,10 @@ PNR_THREADS    = $(TOOL_THREADS)
 # A Tcl script in a session of its own: $(call pnr_script,SCRIPT,LOG)
 pnr_script     = $(LAYPNR) -exit -no_init -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
 
+# The warning that the layout tool gives when a design is linked from
+# Liberty alone, for timing, which flat timing expects
+PNR_LINK_WARNINGS = LPN-0068
+
 # The tree builder spends skew on data paths unless a limit bounds it:
 # $(call pnr_tree_skew,PS)
 pnr_tree_skew  = -max_skew $(1)
