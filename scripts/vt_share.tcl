@@ -5,7 +5,8 @@
 # Environment: DESIGN_ODB, SLVT_SHARE_MAX, REPORT, and CHECK_BREAK, which with
 # slvt turns every RVT cell into its SLVT twin in this session before the
 # count, to see the check fail. Fill, decap and tap cells hold no logic and
-# are not counted.
+# are not counted. SRAMs and hardened partitions are blocks, whose cells
+# count at their own level.
 read_db $::env(DESIGN_ODB)
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -22,8 +23,9 @@ if {$::env(CHECK_BREAK) eq "slvt"} {
 
 set counts [dict create R 0 L 0 SL 0]
 foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
     if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
         utl::error FLW 941 "Cell [$inst getName] ($name) has no threshold in its name."
     }
