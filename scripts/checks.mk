@@ -12,7 +12,7 @@ CHECKS         := $(BUILD)/checks
 SIGNOFF_TILE   := $(BUILD)/signoff/shadow_tile
 SIGNOFF_TOP    := $(BUILD)/signoff/atlas_binner
 
-OWN_CHECKS     += flat-timing
+OWN_CHECKS     += flat-timing vt-share-tile vt-share-top start-utilization-tile
 
 # -----------------------------------------------------------------------------
 # Flat timing of both levels
@@ -38,3 +38,40 @@ flat-timing:
 	done; done; \
 	if [ -f $(FLAT)/summary.txt ]; then cat $(FLAT)/summary.txt; fi; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# SLVT share of the routed top
+# -----------------------------------------------------------------------------
+
+# The top's own cells alone: the tiles and SRAMs are blocks and count at
+# their own level. CHECK_BREAK=slvt swaps RVT cells for SLVT in the session.
+.PHONY: vt-share-top
+vt-share-top:
+	@mkdir -p $(CHECKS)
+	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) CHECK_BREAK=$(CHECK_BREAK) \
+	REPORT=$(CHECKS)/vt_share_top.txt $(call pnr_script,scripts/vt_share.tcl,$(CHECKS)/vt_share_top.log) \
+	    || (grep -h "Planted\|vt_share\|FLW-094\|^Error" $(CHECKS)/vt_share_top.log; exit 1)
+	@grep -h "vt_share" $(CHECKS)/vt_share_top.log
+
+# -----------------------------------------------------------------------------
+# Starting utilization of the tile
+# -----------------------------------------------------------------------------
+
+# The specification's starting utilization, which fixed the tile's outline
+START_UTILIZATION ?= 56
+
+# The synthesized netlist's cell area over the core of the tile's
+# floorplan, and the outline of both levels. CHECK_BREAK=outline draws the
+# tile's core a tenth shorter in the session.
+.PHONY: start-utilization-tile
+start-utilization-tile:
+	@mkdir -p $(CHECKS)
+	@DESIGN_ODB=$(TOP)/floorplan.odb REPORT=$(CHECKS)/outline_top.txt \
+	$(call pnr_script,scripts/start_utilization.tcl,$(CHECKS)/outline_top.log) \
+	    || (tail -3 $(CHECKS)/outline_top.log; exit 1)
+	DESIGN_ODB=$(TILE)/floorplan.odb SYNTH_NETLIST=$(TILE)/synth/shadow_tile.v \
+	START_UTILIZATION=$(START_UTILIZATION) CHECK_BREAK=$(CHECK_BREAK) REPORT=$(CHECKS)/start_utilization.txt \
+	$(call pnr_script,scripts/start_utilization.tcl,$(CHECKS)/start_utilization.log) \
+	    || (grep -h "Planted\|  start \|^start_utilization\|FLW-\|^Error" $(CHECKS)/start_utilization.log; exit 1)
+	@cat $(CHECKS)/start_utilization.txt $(CHECKS)/outline_top.txt
+	@grep -h "^start_utilization" $(CHECKS)/start_utilization.log
