@@ -339,15 +339,16 @@ ci-tile: place-tile
 # their own targets to CI_TARGETS.
 CI_TARGETS     += ci-signoff ci-model ci-tile ci-top
 
-# Sign-off's own checks of the RTL and bench at both levels, each run in a
-# folder of its own, since a run empties its folder
+# Sign-off's own checks of the RTL and bench at both levels, with coverage
+# since RTL freeze, each run in a folder of its own, since a run empties its
+# folder
 SIGNOFF_CORES  ?= 8
 
 .PHONY: ci-signoff ci-model ci-top
 ci-signoff:
-	signoff run signoff/shadow_tile.toml --only lock,design,bench,mutants \
+	signoff run signoff/shadow_tile.toml --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci_shadow_tile -j $(SIGNOFF_CORES)
-	signoff run signoff/atlas_binner.toml --only lock,design,bench,mutants \
+	signoff run signoff/atlas_binner.toml --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci_atlas_binner -j $(SIGNOFF_CORES)
 
 # The reference model's own tests, with the committed cases regenerated and compared
