@@ -931,3 +931,37 @@ figures read with ideal clocks.
    size              tile about 26,000 cells, top about         synthesis              tile 28,484 (e54f8b4), top 25,762      over plan
                      16,000, eight SRAMs                                               placed (9b84918)
    ================= ========================================== ====================== ====================================== ==========
+
+10 RTL Freeze
+=============
+
+The RTL is frozen at the files of ``rtl/`` and ``macros/`` as they stand at
+commit 48bf2ab. Both sign-off runs, the scan shift simulation, the
+four-state reset check and flat timing found nothing that called for a
+change to them. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and continuous integration measures
+coverage in every run besides the bench and mutants.
+
+The freeze fixes the outlines. The tile's outline follows from 3,964.0 um2
+of synthesized cells at the starting utilization of 56% (56.16% of the
+floorplan's core), and the top's from its tile column and bank slices
+(section 5). Table 16 gives the outlines and the cell counts at freeze, from
+the sign-off runs of commits c09f5ee (tile) and 934cf02 (top) and the
+floorplan check of ``runs/floorplan_checks.rst``.
+
+.. table:: Table 16. Outlines and cell counts at RTL freeze
+
+   ================ ================== ================== =========== =========== =========
+   Level            Die (um)           Core (um)          Synthesized Routed      Registers
+   ================ ================== ================== =========== =========== =========
+   ``shadow_tile``  188.669 x 38.166   188.082 x 37.530   28,484      32,459      5,336
+   ``atlas_binner`` 255.000 x 350.000  252.828 x 347.760  20,717      35,488      6,326
+   whole block      255.000 x 350.000                     248,589     295,160     49,014
+   ================ ================== ================== =========== =========== =========
+
+The whole block counts eight tiles and the top. Its routed count holds the
+hold buffers, taps and clock buffers of both levels, and leaves out filler
+cells. Coverage of the RTL by the twelve runs is 100% of lines and branches
+in the tile and 99.8% of lines and 99.7% of branches at the top. The one
+branch left open is the saturation of ``DISCARD_COUNT`` in ``chunk_pool``,
+which needs 2^32 discards.
