@@ -407,11 +407,14 @@ signoff:
 	@if [ -s $(BUILD)/signoff_failed ]; then echo "make signoff failed in:" $$(cat $(BUILD)/signoff_failed); exit 1; fi
 	@echo "make signoff: every level and own check passed"
 
+# SIGNOFF_ARGS=--record writes each level's figures into runs/signoff.csv
+SIGNOFF_ARGS   ?=
+
 signoff-tile: gds-tile views-tile
-	signoff run signoff/shadow_tile.toml --out $(BUILD)/signoff/shadow_tile -j $(SIGNOFF_CORES)
+	signoff run signoff/shadow_tile.toml --out $(BUILD)/signoff/shadow_tile -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-top: gds-top
-	signoff run signoff/atlas_binner.toml --out $(BUILD)/signoff/atlas_binner -j $(SIGNOFF_CORES)
+	signoff run signoff/atlas_binner.toml --out $(BUILD)/signoff/atlas_binner -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # -----------------------------------------------------------------------------
 # Simulation and models

@@ -81,7 +81,7 @@ define copy_netlists
 	done
 endef
 
-# The whole run, which must pass, as the tile's sign-off counts its power
+# The whole run on the netlists, which must pass
 $(DROP_ACTIVITY)/run.saif: $(DROP_ACTIVITY)/inputs.stamp
 	$(copy_netlists)
 	$(call sim_activity,$@,atlas_binner_tb.dut,,,$(DROP_GATES) $(DROP_PLUSARGS)) > $(DROP_ACTIVITY)/run.log 2>&1 \

@@ -255,13 +255,12 @@ foreach net {VDD VSS} {
     if {$pct > $limit} { lappend failures [format "top %s: %.3f%% over the %.1f%% limit" $net $pct $limit] }
 }
 
-# Power against sign-off's own figures: the tiles over the whole run, as the
-# tile's sign-off counts it, and the top's cells over the workload window
+# Power against sign-off's own figures, each over the workload window
 puts $summary ""
 puts $summary [format "%-22s %10s %10s %7s" power "this (mW)" "sign-off" ratio]
 set compared [list "top cells, window" $cells_mw $::env(SIGNOFF_CELLS_MW)]
 dict for {name fields} $tiles {
-    lappend compared "$name, run" [dict get $fields power_run_mw] $::env(SIGNOFF_TILE_MW)
+    lappend compared "$name, window" [dict get $fields power_mw] $::env(SIGNOFF_TILE_MW)
 }
 foreach {what mine theirs} $compared {
     set ratio [expr {$theirs > 0 ? $mine / $theirs : 0.0}]

@@ -55,6 +55,18 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Activity of the peak workload, over the window in which the top's bench
+# sends back-to-back primitives, as the top's own run takes it. The top
+# draws this power at each tile instance.
+[power]
+workload = "test=workload"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
