@@ -404,8 +404,12 @@ signoff:
 	    echo "== $$step"; \
 	    $(MAKE) --no-print-directory $$step || echo $$step >> $(BUILD)/signoff_failed; \
 	done
+	@for level in shadow_tile atlas_binner; do \
+	    python3 -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
+	        $$level $(BUILD)/signoff/$$level/report.json || echo "$$level: no report"; \
+	done
 	@if [ -s $(BUILD)/signoff_failed ]; then echo "make signoff failed in:" $$(cat $(BUILD)/signoff_failed); exit 1; fi
-	@echo "make signoff: every level and own check passed"
+	@echo "make signoff: no step failed; a level that is OPEN has rows in signoff/pending"
 
 # SIGNOFF_ARGS=--record writes each level's figures into runs/signoff.csv
 SIGNOFF_ARGS   ?=

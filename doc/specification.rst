@@ -618,9 +618,11 @@ propagated through the logic, the layout tool gives 68.5 mW for each tile,
 57.4 mW for the top's cells and 639 mW for the block (Top Power Grid and its
 Static Drop, section 2). That activity counts about one transition per cell
 and cycle in the tiles' arithmetic, so the figure is likely high. Sign-off
-of the routed tile, with the workload's own activity at the typical corner,
-gives 14.26 mW for a tile (run ``tile_signoff``, commit c09f5ee), against
-the planned 10 mW. The grids of sections 6.3 and 6.4 are sized for the
+of the routed tile, with the workload's own activity at the typical corner
+over the window of back-to-back primitives, gives 21.41 mW for a tile,
+against the planned 10 mW. Counted over the whole run, which spends a third
+of its time in reset, the map clear and the register writes, the same tile
+draws 14.26 mW (run ``tile_signoff``, commit c09f5ee). The grids of sections 6.3 and 6.4 are sized for the
 placed estimates, and the top's figures stay estimates until its sign-off.
 
 6.3 Top grid
@@ -688,9 +690,8 @@ section 3).
    total, against a target of 1.26 mV           1.22
    ============================================ =========
 
-Sign-off's static drop of the routed tile, at the workload's 14.26 mW, is
-0.159% (1.11 mV) against the tile's 0.4% (run ``tile_signoff``, commit
-c09f5ee). The placed tile's drop, solved before the clock tree on stand-in
+Sign-off's static drop of the routed tile, at the workload window's
+21.41 mW, is 0.173% (1.21 mV) against the tile's 0.4%. The placed tile's drop, solved before the clock tree on stand-in
 activity, had read 0.76% with every net at 0.5 (27.1 mW), beside clock gates
 that drive their whole gated net until the tree is built, and 1.10% with the
 inputs' activity propagated (67.4 mW), in the face units' multiplier cones
@@ -703,12 +704,23 @@ take tracks from the buses that fan out from the port region.
 
 Sign-off feeds each bump as points on its rail's M9 straps, every 2 um along
 each strap over the 20 um pad, and never over whole straps. It analyzes the
-tile alone, fed at its M6 pins, and the top with each tile drawing its own
-run's current at its pins. A project script is planned that adds the top's
-worst drop at each tile instance's pins to the tile's own worst drop, scales
-the sum by 1.25, checks it against 3% for every instance and writes the IR
-map of each instance at 1.25 times peak power. Sign-off has analyzed the
-tile alone. The top's analysis and that script have not run yet.
+tile alone, fed at its M6 pins, and the top with each tile drawing the power
+of the tile's own run. Its solver draws a tile's whole current at one node
+in the tile's middle. At the window's power the top then reads 2.165% on VDD
+at ``g_tile[7]`` and 2.132% on VSS at ``g_tile[6]``, over its 2.0% share,
+while the sum with the tile's own 0.173% stays at 2.34% against 2.4%. That
+miss stands in ``signoff/pending``.
+
+A real tile draws its current along its strips, through the 420 places a
+rail at which the top's M7 straps land on its M6 pins. ``make instance-ir``
+solves each of the eight instances from those feed points with its own
+activity, and the top from the bumps with each instance's current drawn at
+its feed points, all at 1.25 times the window's power. It adds the top's
+worst drop at each instance's feed points to that instance's own worst drop
+and checks the sum against 3% for each rail. The worst sum is 0.98%
+(``g_tile[0]``, VSS), and the top's worst drop anywhere is 1.13%, beside
+the SRAMs (Static Drop of Every Tile Instance at 1.25 Times Peak Power,
+section 3). ``runs/ir/`` holds the map of every instance and of the top.
 
 7 Sign-off Configuration
 ========================
@@ -876,60 +888,65 @@ run.
 --------------
 
 The project's own scripts cover what the sign-off command does not measure.
-Table 14 lists them, with what has run so far.
+Table 14 lists them with their results.
 
 .. table:: Table 14. The project's own checks
 
-   ================================================ ================================== ==========================================
-   Check                                            Limit                              Status
-   ================================================ ================================== ==========================================
-   floorplan and scan check on the placed design    utilization, keep-outs, pin sides  passes on the tile at commit e54f8b4 and
-   (CI)                                             and order, macro orientation,      fails on a moved pin, not written for the
-                                                    chains and routing layers as this  top
-                                                    document gives them
-   flow checks after global placement (CI)          no constraint gap, query that      passes on the tile, and fails on each of
-                                                    matches nothing, illegal macro or  four bad inputs
-                                                    unconnected supply
-   equivalence of the placed tile with the RTL      proved                             proved in 12 s at commit 5351e57
-   SLVT share                                       at most 32% of cells at each level tile 13.1% routed (commit db8b23f)
-   tile utilization at the start                    56%                                56.2% (commit e54f8b4)
-   scan shift simulation through every chain, both  every chain shifts a pattern in    not written, in ``signoff/pending`` for
-   levels                                           and out intact                     the tile
-   four-state simulation after reset                no control output unknown after    not written
-                                                    reset
-   flat timing across both levels                   setup and hold met as for sign-off waits for the routed top, in
-                                                                                       ``signoff/pending``
-   per-instance IR drop                             3% per rail at 1.25 times peak,    not written
-                                                    every tile
-   ================================================ ================================== ==========================================
+   ============================================ ================================== ========================================
+   Check                                        Limit                              Result
+   ============================================ ================================== ========================================
+   floorplan and scan check on the placed tile  utilization, keep-outs, pin sides  passes, and fails on a moved pin (CI)
+   (CI)                                         and order, macro orientation,
+                                                chains and routing layers
+   flow checks after global placement (CI)      no constraint gap, query that      passes, and fails on each of four bad
+                                                matches nothing, illegal macro or  inputs
+                                                unconnected supply
+   equivalence of the placed tile with the RTL  proved                             proved (CI)
+   scan shift through every chain,              every chain returns its pattern    tile 4 chains of 1,334, top 16 chains
+   ``make scan-chains-tile scan-chains-top``    with the traced length and         of 3,063 to 3,065, all pass
+                                                polarity
+   four-state reset, ``make four-state-reset``  no control output unknown after    0 unknown samples in 1,797 cycles, RTL
+   and ``four-state-reset-netlist``             any reset                          and routed netlists
+   flat timing, ``make flat-timing``            setup and hold met in both modes   func SS setup +22.0 ps, FF hold +7.4 ps
+                                                at SS and FF
+   SLVT share, ``make vt-share-tile``           at most 32% of cells at each level tile 13.1%, top 5.5%
+   and ``vt-share-top``
+   starting utilization,                        56%                                56.16%
+   ``make start-utilization-tile``
+   per-instance drop, ``make instance-ir``      3% per rail at 1.25 times peak,    worst sum 0.98%, top 1.13%
+                                                every tile instance and the top
+   ============================================ ================================== ========================================
+
+Each check is seen to fail once on a bad input (``CHECK_BREAK``), as its
+run record shows, and ``make signoff`` runs all but the first three after
+the sign-off command.
 
 9 Targets
 =========
 
 Table 15 restates the targets that the design must meet, with the way each is
-measured and the best figure so far, named by the commit it was made on.
-The tile is routed and passes sign-off, and the top is placed, with its
-figures read with ideal clocks.
+measured and the figure of the routed levels. The sign-off figures come from
+the runs recorded in ``runs/signoff.csv``.
 
 .. table:: Table 15. Targets
 
    ================= ========================================== ====================== ====================================== ==========
-   Target            Value                                      Measured by            Best figure                            Status
+   Target            Value                                      Measured by            Figure                                 Status
    ================= ========================================== ====================== ====================================== ==========
-   clock             1.125 GHz at SS, setup with 5% OCV in      sign-off               tile +22.0 ps setup, +7.4 ps hold at   tile met,
-                     both modes, hold at SS and FF                                     FF (c09f5ee), top +36.7 ps placed      top placed
-                                                                                       (9b84918)
-   static IR drop    3% per rail at 1.25 times peak power,      sign-off and the       tile 0.159% against 0.4% at sign-off   open
-                     every tile position and the top            per-instance IR script (c09f5ee), top VSS 2.37% against 2.0%
-                                                                                       on estimated power (9b84918)
-   SLVT share        at most 32% of cells at each level         own script             tile 13.1% routed (db8b23f)            met
-   tile utilization  56% at the start                           own script             56.2% (e54f8b4)                        met
-   first list write  at most 22 cycles                          first_write_cycles     20 (9b84918)                           met
-   throughput        one primitive per two cycles at four       bin_interval_x100 and  198 and 100 (9b84918)                  met
+   clock             1.125 GHz at SS, setup with 5% OCV in      sign-off and flat      tile +22.0 ps setup, +7.4 ps hold at   met
+                     both modes, hold at SS and FF              timing                 FF, top +51.6 ps and +9.8 ps, flat
+                                                                                       +22.0 ps and +7.4 ps
+   static IR drop    3% per rail at 1.25 times peak power,      sign-off and the       every instance within 0.98%, top       met, top's
+                     every tile position and the top            per-instance script    1.13%; sign-off's one-node top figure  share
+                                                                                       2.165% against its 2.0% share          pending
+   SLVT share        at most 32% of cells at each level         own script             tile 13.1%, top 5.5%                   met
+   tile utilization  56% at the start                           own script             56.16%                                 met
+   first list write  at most 22 cycles                          first_write_cycles     20                                     met
+   throughput        one primitive per two cycles at four       bin_interval_x100 and  198 and 100                            met
                      appends, one per cycle per tile within F   tile_interval_x100
                      faces
-   size              tile about 26,000 cells, top about         synthesis              tile 28,484 (e54f8b4), top 25,762      over plan
-                     16,000, eight SRAMs                                               placed (9b84918)
+   size              tile about 26,000 cells, top about         synthesis              tile 28,484, top 20,717                over plan
+                     16,000, eight SRAMs
    ================= ========================================== ====================== ====================================== ==========
 
 10 RTL Freeze

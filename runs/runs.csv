@@ -88,3 +88,17 @@ atlas_binner,scan_shift,top_signoff,934cf02,groute,5686.8,0.0,5.7,23,,,FF
 atlas_binner,func,top_signoff,934cf02,final,51.0,0.0,24.5,,0,5085,SS; extracted; axi_clk chain 2 steps shorter in the ECO
 atlas_binner,func,top_signoff,934cf02,final,243.7,0.0,10.2,,0,5085,FF; extracted
 atlas_binner,scan_shift,top_signoff,934cf02,final,5715.1,0.0,5.7,,0,5085,FF; extracted
+shadow_tile,func,make_signoff_1,024d172,signoff,22.0,0.0,24.7,,0,4749,SS; clean checkout; SIGNOFF PASS; same DEF as c09f5ee
+atlas_binner,func,make_signoff_1,024d172,signoff,51.6,0.0,23.2,27,0,5085,SS; clean checkout; SIGNOFF PASS; 189.3 mW with tiles over the whole run
+shadow_tile,func,make_signoff_2,7457545,signoff,22.0,0.0,24.7,,0,4749,SS; clean checkout; SIGNOFF PASS; 21.41 mW over the window; drop 0.173%
+shadow_tile,func,make_signoff_2,7457545,signoff,360.7,0.0,7.4,,0,4749,FF
+shadow_tile,scan_shift,make_signoff_2,7457545,signoff,5564.6,0.0,24.7,,0,4749,SS
+shadow_tile,scan_shift,make_signoff_2,7457545,signoff,5782.8,0.0,7.4,,0,4749,FF
+atlas_binner,func,make_signoff_2,7457545,signoff,51.6,0.0,23.2,27,0,5085,SS; clean checkout; SIGNOFF OPEN; 246.6 mW; drop VDD 2.165% VSS 2.132% at one node per tile
+atlas_binner,func,make_signoff_2,7457545,signoff,244.0,0.0,9.8,27,0,5085,FF
+atlas_binner,scan_shift,make_signoff_2,7457545,signoff,5437.5,0.0,23.2,27,0,5085,SS
+atlas_binner,scan_shift,make_signoff_2,7457545,signoff,5711.8,0.0,9.8,27,0,5085,FF
+atlas_binner,func,flat_timing,7457545,signoff,22.0,0.0,23.2,,,,SS; both levels flat; tile paths worst
+atlas_binner,func,flat_timing,7457545,signoff,237.4,0.0,7.4,,,,FF; both levels flat
+atlas_binner,scan_shift,flat_timing,7457545,signoff,5434.3,0.0,23.2,,,,SS; both levels flat
+atlas_binner,scan_shift,flat_timing,7457545,signoff,5700.6,0.0,7.4,,,,FF; both levels flat

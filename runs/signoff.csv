@@ -12,7 +12,7 @@ atlas_binner,excepted_endpoints,0
 atlas_binner,exceptions,2
 atlas_binner,hold_slack_ns,0.0098
 atlas_binner,period_ns,0.88889
-atlas_binner,power_mw,189.327
+atlas_binner,power_mw,246.571
 atlas_binner,setup_slack_ns,0.051639
 atlas_binner,synth_cells,20717
 atlas_binner,timed_endpoints,31406
@@ -30,7 +30,7 @@ shadow_tile,excepted_endpoints,0
 shadow_tile,exceptions,2
 shadow_tile,hold_slack_ns,0.007432
 shadow_tile,period_ns,0.88889
-shadow_tile,power_mw,14.2569
+shadow_tile,power_mw,21.4125
 shadow_tile,setup_slack_ns,0.022012
 shadow_tile,synth_cells,28484
 shadow_tile,timed_endpoints,21572

@@ -1,0 +1,111 @@
+=============================================
+Sign-off of Both Levels from a Clean Checkout
+=============================================
+
+1 Runs
+======
+
+``make signoff`` builds the tile from its RTL to GDS and its views, runs the
+sign-off command on it, does the same for the top with the tile's views and
+GDS, and then runs the project's own checks. Each run below started from a
+fresh clone of the repository, with a build folder of its own and an empty
+HOME, on eight threads. Table 1 gives the runs and their wall times.
+
+.. table:: Table 1. Runs of make signoff
+
+   ===== ======= ========================================= ===================== ==================== =======
+   Run   Commit  Targets                                   Tile                  Top                  Time
+   ===== ======= ========================================= ===================== ==================== =======
+   1     024d172 ``signoff-tile signoff-top``              PASS, 26 checks       PASS, 29 checks      50 min
+   2     7457545 ``signoff SIGNOFF_ARGS=--record``         PASS, 25 checks       OPEN, 27 passed,     54 min
+                                                                                 ``ir`` open
+   ===== ======= ========================================= ===================== ==================== =======
+
+In run 2 the tile reached GDS after one minute and its sign-off ended after
+16, the top reached GDS after 18 minutes and its sign-off ended after 43,
+and the own checks took the last 11, most of them in the two netlist
+simulations of the per-instance drop. Its figures went into
+``runs/signoff.csv``, and they equal those of run 1 but for the power and
+the drop of section 2.
+
+In run 1 the tile reached GDS after 2.5 minutes and its sign-off ended after
+17.5, the top reached GDS after 20 minutes and its sign-off ended after 50.
+The tile's final DEF was the same file, byte for byte, as the one that the
+earlier sign-off of commit c09f5ee had read (SHA-256 4469f0bf), and every
+figure of both levels equalled ``runs/signoff.csv``. Two builds of the tile's
+GDS differ only in the dates of the library header and of the 250
+structure headers.
+
+2 Power of the Tile
+===================
+
+The per-instance drop script compares its power with sign-off's, and found
+that the tile's sign-off counted its power over the whole bench run,
+3,190 ns, of which the first third holds the reset, the map clear and the
+register writes. The top's configuration counts the window of back-to-back
+primitives alone (1,098 to 3,172 ns), and the top's run drew each tile at
+the tile's own run's power. The tile's configuration now takes the same
+window. Table 2 gives the figures before and after.
+
+.. table:: Table 2. The tile's power over the run and over the window
+
+   ================================ ============ ============
+   Figure                           Whole run    Window
+   ================================ ============ ============
+   tile power                       14.26 mW     21.41 mW
+   tile static drop, own            0.159%       0.173%
+   top power                        189.3 mW     246.6 mW
+   top static drop, VDD             1.44%        2.165%
+   top static drop, VSS             1.42%        2.132%
+   ================================ ============ ============
+
+The top's limit is 2.0%, its share of the 2.4% that makes 3% at 1.25 times
+the peak power, so the top misses its share by 0.165 points::
+
+    fail drop/VDD: 2.1649 % (at most 2), 15.2 mV at g_tile[7].u_tile (95.391, 19.626)
+    fail drop/VSS: 2.132 % (at most 2), 14.9 mV at g_tile[6].u_tile (95.391, 63.402)
+
+The point named is the middle of each tile. Sign-off's drop solver draws a
+tile instance's whole current (30.6 mA at 0.70 V) at that one node, and
+all of it must spread from there to the nearest bumps of the rail, about
+30 um away. The real tile draws
+its current along the whole strip, through the 420 places a rail where the
+top's M7 straps land on its M6 pins. ``make instance-ir`` draws it there and
+reads the top's drop at the tiles at 0.71% at most at 1.25 times peak power
+(Static Drop of Every Tile Instance at 1.25 Times Peak Power, section 5).
+Even with the one-node figure, the top's 2.165% and the tile's own 0.173%
+add to 2.34%, within the 2.4% that the specification's 3% allows at peak
+power. The miss stands in ``signoff/pending`` as a 'tool:' row, with
+``make instance-ir`` as the check that stands in for it.
+
+3 Own Checks
+============
+
+Run 2 then ran every own check in ``OWN_CHECKS`` on the layouts that it had
+built. Table 3 gives their results.
+
+.. table:: Table 3. Own checks of run 2
+
+   ============================== ================================================== =======
+   Check                          Result                                             Verdict
+   ============================== ================================================== =======
+   ``scan-chains-tile``           4 chains, 1,590 edges                              pass
+   ``scan-chains-top``            16 chains, 3,321 edges                             pass
+   ``four-state-reset``           1,797 cycles, 0 unknown samples                    pass
+   ``four-state-reset-netlist``   1,797 cycles, 0 unknown samples                    pass
+   ``flat-timing``                setup +22.0 ps (func SS), hold +7.4 ps (FF)        pass
+   ``vt-share-tile``              13.1% of 32,459 cells                              pass
+   ``vt-share-top``               5.5% of 35,488 cells                               pass
+   ``start-utilization-tile``     56.16% of the core, within 0.42 of 56%             pass
+   ``instance-ir``                worst sum 0.98% (g_tile[0], VSS), top 1.13%        pass
+   ============================== ================================================== =======
+
+4 Not Checked
+=============
+
+The SRAMs have typical-only timing views and no layout, so their timing,
+power and drop are estimates. The own checks' shift and reset simulations
+run without delays. ``make signoff`` does not run the checks that CI runs on
+the placed tile (floorplan and scan targets, flow checks, equivalence of the
+placed netlist), which the sign-off command's own equivalence and structure
+checks cover on the routed netlists.
