@@ -302,4 +302,6 @@ handoff: views-tile views-top gds-tile gds-top
 	cp $(TOP_VIEWS)/atlas_binner_slow.sdc $(HANDOFF)/atlas_binner/atlas_binner.func.sdc
 	cp constraints/shadow_tile.scan_shift.sdc $(HANDOFF)/shadow_tile/
 	cp constraints/atlas_binner.scan_shift.sdc $(HANDOFF)/atlas_binner/
+	cp flow/shadow_tile/pin_order.txt $(HANDOFF)/shadow_tile/shadow_tile_pin_order.txt
+	mkdir -p $(HANDOFF)/ir && cp runs/ir/*.png $(HANDOFF)/ir/
 	@ls -l $(HANDOFF)/*
