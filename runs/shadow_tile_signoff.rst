@@ -60,6 +60,11 @@ power, workload                 14.26 mW
 static drop                     0.159% (1.11 mV), limit 0.4%
 =============================== ===================
 
+These runs counted the tile's power over the whole bench run. The later
+runs of Sign-off of Both Levels from a Clean Checkout count it over the
+workload window, as the top does: 21.41 mW and a drop of 0.173%, with every
+other figure unchanged.
+
 4 Worst Paths
 =============
 
