@@ -19,6 +19,8 @@ HOME, on eight threads. Table 1 gives the runs and their wall times.
    1     024d172 ``signoff-tile signoff-top``              PASS, 26 checks       PASS, 29 checks      50 min
    2     7457545 ``signoff SIGNOFF_ARGS=--record``         PASS, 25 checks       OPEN, 27 passed,     54 min
                                                                                  ``ir`` open
+   3     dd65f1a ``signoff``                               PASS, 27 checks       OPEN, 27 passed,     113 min
+                                                                                 ``ir`` open
    ===== ======= ========================================= ===================== ==================== =======
 
 In run 2 the tile reached GDS after one minute and its sign-off ended after
@@ -27,6 +29,17 @@ and the own checks took the last 11, most of them in the two netlist
 simulations of the per-instance drop. Its figures went into
 ``runs/signoff.csv``, and they equal those of run 1 but for the power and
 the drop of section 2.
+
+Run 3 ran in the working checkout at commit ``dd65f1a``, with nothing
+changed and an empty build folder, on version 1.6d of the sign-off command,
+to try the top's 'tool:' row again. Every figure of both levels and of the
+own checks equalled run 2's: tile setup +22.0 ps (SS) and hold +7.4 ps (FF),
+top setup +51.6 ps and hold +9.8 ps, 246.6 mW, and the same two drop misses
+at the same nodes. The one figure that moved is the tile's RTL comparison,
+which this version held to 20,000 random cycles for 484 of the 16,063
+compare points (360 in run 2), all still in the face units' product
+registers. The run took longer because the top's mutant check alone took
+46 minutes. Section 2 gives what its drop files show.
 
 In run 1 the tile reached GDS after 2.5 minutes and its sign-off ended after
 17.5, the top reached GDS after 20 minutes and its sign-off ended after 50.
@@ -77,6 +90,16 @@ Even with the one-node figure, the top's 2.165% and the tile's own 0.173%
 add to 2.34%, within the 2.4% that the specification's 3% allows at peak
 power. The miss stands in ``signoff/pending`` as a 'tool:' row, with
 ``make instance-ir`` as the check that stands in for it.
+
+Run 3 read the solver's own branch currents (``ir/VDD.current.csv`` of the
+top's sign-off folder). The 30.6 mA of ``g_tile[7]`` enters the tile's six
+VDD pins, M6 bars 0.288 um wide, at x = 95.391 um alone: 2.6 to 3.8 mA a
+pin from the V6 array 0.75 um to the west and 1.6 to 2.0 mA from the one
+1.95 um to the east. At the kit's 0.38 ohm a square for M6, the 0.75 um of
+pin west of the node has 0.99 ohm, so 2.6 to 3.7 mV of the 15.2 mV is
+dropped on the tile's own pin between that node and the nearest array. A
+tile that draws its current along the whole bar has no such drop, and its
+own sign-off counts the drop inside the tile from those pins.
 
 3 Own Checks
 ============

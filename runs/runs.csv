@@ -102,3 +102,7 @@ atlas_binner,func,flat_timing,7457545,signoff,22.0,0.0,23.2,,,,SS; both levels f
 atlas_binner,func,flat_timing,7457545,signoff,237.4,0.0,7.4,,,,FF; both levels flat
 atlas_binner,scan_shift,flat_timing,7457545,signoff,5434.3,0.0,23.2,,,,SS; both levels flat
 atlas_binner,scan_shift,flat_timing,7457545,signoff,5700.6,0.0,7.4,,,,FF; both levels flat
+shadow_tile,func,make_signoff_3,dd65f1a,signoff,22.0,0.0,24.7,,0,4749,SS; sign-off 1.6d; SIGNOFF PASS; same figures as make_signoff_2
+shadow_tile,func,make_signoff_3,dd65f1a,signoff,360.7,0.0,7.4,,0,4749,FF
+atlas_binner,func,make_signoff_3,dd65f1a,signoff,51.6,0.0,23.2,27,0,5085,SS; sign-off 1.6d; SIGNOFF OPEN; tool row tried again; drop VDD 2.165% VSS 2.132% at one node per tile
+atlas_binner,func,make_signoff_3,dd65f1a,signoff,244.0,0.0,9.8,27,0,5085,FF
