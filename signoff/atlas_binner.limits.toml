@@ -105,3 +105,13 @@ max    = 200
 [[goal]]
 figure = "bench_tile_interval_x100"
 max    = 100
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: the tile column of eight strips and its channels,
+# with the spine and SRAMs beside it
+[[goal]]
+figure = "die_area_um2"
+max    = 89250

@@ -35,3 +35,12 @@ name           = "scan_clk"
 modes          = ["scan_shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Fixed at RTL freeze by the starting utilization of 56%
+[[goal]]
+figure = "die_area_um2"
+max    = 7201
