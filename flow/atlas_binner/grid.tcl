@@ -39,13 +39,11 @@ set wide_space 1.0
 set m9_pitch   6.0
 set m8_pitch   6.0
 
-# M7 lands on every rail of the top's rows through a via stack, and crosses
-# the tiles, where no signal of the top runs, twice as densely. At 10.8 um
+# M7 lands on every rail of the top's rows through a via stack. At 10.8 um
 # in the spine the rails there dropped about 13 mV more.
 set m7_width   0.544
 set m7_space   0.544
 set m7_pitch   5.4
-set m7_tile    2.7
 
 set rail_width 0.018
 
@@ -83,11 +81,39 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # -----------------------------------------------------------------------------
 
 # M7 lands on the tiles' M6 supply pins. The M6 to M7 cuts need 78 nm pitch
-# to keep the deck's 45 nm between cuts.
+# to keep the deck's 45 nm between cuts. The straps of a pair stand 0.096 um
+# apart, so both rails land within a few tens of nm of any point of a pin.
+#
+# The drop solver draws a tile's whole current at one node in the tile's
+# middle. A pair straddles that middle, and over the tile's west 165 um the
+# pairs run at 1.344 um, as dense as one signal track between pairs allows,
+# since the current spreads from there to M8 through M7 first. The east end,
+# where the top's signals reach the tile's pins on M7, keeps pairs at
+# 2.688 um.
+set tile_pair_width  0.544
+set tile_pair_space  0.096
+set tile_dense_pitch 1.344
+set tile_open_pitch  2.688
+set tile_open_east   24.0
+
+set m7_tracks  [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+set m7_origin  [lindex $m7_tracks 0]
+set m7_step    [expr {[lindex $m7_tracks 1] - $m7_origin}]
+set tile_mid   [expr {$tile_x + $tile_width / 2}]
+set pair_gap   [expr {$m7_origin + (($tile_mid - $m7_origin) / $m7_step) * $m7_step}]
+set pair_half  [expr {($tile_pair_width + $tile_pair_space) / 2}]
+set first_vss  [expr {[microns [expr {$pair_gap - $tile_x}]] - $pair_half}]
+set dense_off  [format %.3f [expr {fmod($first_vss, $tile_dense_pitch)}]]
+set dense_end  [expr {[microns $tile_width] - $tile_open_east}]
+set dense_pairs [expr {int(($dense_end - $dense_off) / $tile_dense_pitch) + 1}]
+set open_off   [format %.3f [expr {$dense_off + $dense_pairs * $tile_dense_pitch}]]
+
 define_pdn_grid -name tiles -macro -cells shadow_tile -voltage_domains CORE \
     -halo {0 0 0 0}
-add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing $m7_space \
-    -pitch $m7_tile -offset [expr {$m7_tile / 4}]
+add_pdn_stripe -grid tiles -layer M7 -width $tile_pair_width -spacing $tile_pair_space \
+    -pitch $tile_dense_pitch -offset $dense_off -number_of_straps $dense_pairs -starts_with GROUND
+add_pdn_stripe -grid tiles -layer M7 -width $tile_pair_width -spacing $tile_pair_space \
+    -pitch $tile_open_pitch -offset $open_off -starts_with GROUND
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
 
