@@ -395,7 +395,7 @@ endif
 # first, since the top's run reads the tile's verdict. The project's own
 # checks follow, each a target that OWN_CHECKS names. Every step runs even
 # when one before it failed, and the target fails at the end if any did.
-SIGNOFF_STEPS   = signoff-tile signoff-top $(OWN_CHECKS)
+SIGNOFF_STEPS   = signoff-tile signoff-top $(OWN_CHECKS) $(OWN_REPORTS)
 
 .PHONY: signoff signoff-tile signoff-top
 signoff:

@@ -75,3 +75,18 @@ start-utilization-tile:
 	    || (grep -h "Planted\|  start \|^start_utilization\|FLW-\|^Error" $(CHECKS)/start_utilization.log; exit 1)
 	@cat $(CHECKS)/start_utilization.txt $(CHECKS)/outline_top.txt
 	@grep -h "^start_utilization" $(CHECKS)/start_utilization.log
+
+# -----------------------------------------------------------------------------
+# Hold buffers of the routed top
+# -----------------------------------------------------------------------------
+
+# A report, not a check: the top's hold buffers counted by the endpoint that
+# each repairs
+OWN_REPORTS    += hold-buffers-top
+
+.PHONY: hold-buffers-top
+hold-buffers-top:
+	@mkdir -p $(CHECKS)
+	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb REPORT=$(CHECKS)/hold_buffers_top.txt \
+	$(call pnr_script,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_top.log)
+	@cat $(CHECKS)/hold_buffers_top.txt

@@ -15,6 +15,13 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # them without loading their leaf. A leaf qualifies when the way back to
 # the clock's root net passes buffers alone, no clock gate and no odd count
 # of inverters. The copy stands just outside the macro's pin edge.
+#
+# The macros want 50 ps of hold at their input pins at every corner, which
+# the bank registers' own clock-to-output does not give on a shared leaf.
+# The copy is therefore fed SRAM_CLOCK_LEAD buffer levels above the leaf,
+# so the macro's clock leads its launching registers by that much. Its
+# input paths, whose setup it shortens, had hold buffers in that place, and
+# its read paths gain the same time.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -50,6 +57,28 @@ proc register_sinks {net} {
         }
     }
     return $sinks
+}
+
+# The clock net some buffer levels above a net, through buffers only
+# The clock net some buffer levels above a net, through buffers only. A net
+# that a clock gate or a port drives is never taken, since a clock gate is a
+# weak driver and each copy adds a load to the net it is fed from.
+proc buffer_driven {net} {
+    set driver [driver_of $net]
+    return [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc levels_up {net levels} {
+    for {set level 0} {$level < $levels} {incr level} {
+        if {![buffer_driven $net]} break
+        set above "NULL"
+        foreach pin [[[driver_of $net] getInst] getITerms] {
+            if {[$pin isInputSignal]} { set above [$pin getNet] }
+        }
+        if {$above eq "NULL" || ![buffer_driven $above]} break
+        set net $above
+    }
+    return $net
 }
 
 set leaves [dict create]
@@ -91,6 +120,7 @@ foreach entry $::sram_clock_pins {
     foreach pin [$leaf getITerms] {
         if {[$pin isInputSignal]} { set feed [$pin getNet] }
     }
+    set feed   [levels_up $feed $::env(SRAM_CLOCK_LEAD)]
     set plain  [string map {\\ {} [ _ ] _ . _} $name]
     set copy   [odb::dbInst_create $block [$leaf getMaster] ${plain}_clock_buffer]
     set clock  [odb::dbNet_create $block ${plain}_clock]
@@ -109,6 +139,118 @@ foreach entry $::sram_clock_pins {
     utl::report [format "SRAM %s clocked by a copy of %s, whose sinks lie %.1f um away" \
         $name [$leaf getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
 }
+
+# -----------------------------------------------------------------------------
+# Registers that capture input ports
+# -----------------------------------------------------------------------------
+
+# The port budgets give input data no time after the mean register arrival,
+# so a register at that arrival needs about three hold buffers a port bit.
+# The registers whose D cone reaches an input port within two logic levels,
+# or the clock gates in front of them, move to a copy of their leaf buffer
+# fed INPUT_CLOCK_LEAD levels higher.
+# Their input paths keep hundreds of ps of setup in hand, and the paths
+# that they launch gain what the port paths lose.
+proc reaches_input {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] ne "CLOCK"} {
+            return [expr {![string match scan_* [$bterm getName]]}]
+        }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return 0 }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match ICG* $master] || [[$inst getMaster] isBlock]} { return 0 }
+    if {![string match BUF* $master]} {
+        if {$depth == 0} { return 0 }
+        incr depth -1
+    }
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [reaches_input $pin $depth]} { return 1 }
+    }
+    return 0
+}
+
+# A capture register behind a clock gate leads through its gate, whose
+# clock pin moves in its place, once for each gate.
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "NULL" }
+        set head [$driver getInst]
+        if {[string match ICG* [[$head getMaster] getName]]} { return $head }
+        if {![string match BUF* [[$head getMaster] getName]]} { return "NULL" }
+        set net "NULL"
+        foreach pin [$head getITerms] {
+            if {[$pin isInputSignal]} { set net [$pin getNet] }
+        }
+    }
+    return "NULL"
+}
+
+set capture [dict create]
+set gates   [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![reaches_input [$inst findITerm D] 2]} continue
+    set gate [gate_of $inst]
+    if {$gate ne "NULL"} {
+        if {[dict exists $gates [$gate getName]]} continue
+        dict set gates [$gate getName] 1
+        set inst $gate
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    dict lappend capture [$leaf getName] $inst
+}
+set moved 0
+set index 0
+dict for {name registers} $capture {
+    set leaf   [$block findNet $name]
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    foreach pin [[$driver getInst] getITerms] {
+        if {[$pin isInputSignal]} { set input [$pin getNet] }
+    }
+    set feed   [levels_up $input $::env(INPUT_CLOCK_LEAD)]
+    if {$feed eq $input} continue
+
+    # A leaf of capture registers alone is fed from above as it stands
+    if {[llength [$leaf getITerms]] == [llength $registers] + 1} {
+        foreach pin [[$driver getInst] getITerms] {
+            if {[$pin isInputSignal]} { $pin disconnect; $pin connect $feed }
+        }
+        incr moved [llength $registers]
+        continue
+    }
+    set copy   [odb::dbInst_create $block [[$driver getInst] getMaster] input_lead_buffer_$index]
+    set clock  [odb::dbNet_create $block input_lead_clock_$index]
+    $clock setSigType CLOCK
+    foreach pin [$copy getITerms] {
+        if {[$pin isInputSignal]} { $pin connect $feed }
+        if {[$pin isOutputSignal]} { $pin connect $clock }
+    }
+    set x 0
+    set y 0
+    foreach inst $registers {
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $clock
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+        incr moved
+    }
+    $copy setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+    $copy setPlacementStatus PLACED
+    incr index
+}
+utl::report "Input capture registers: $moved clock pins, [dict size $gates] of them clock gates, moved\
+$::env(INPUT_CLOCK_LEAD) levels up, $index through leaf copies"
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -116,6 +258,8 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # clk against axi_clk
 # -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 balance_trees placement "Trees as built"
 

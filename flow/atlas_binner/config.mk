@@ -102,6 +102,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/clock_tree_finish.tcl
 export TOP_SDC_FILE           = $(SDC_FILE)
 
+# Each SRAM's clock, and that of each register that captures an input port,
+# is taken this many buffer levels above its leaf, for hold at its inputs
+export SRAM_CLOCK_LEAD        = 2
+export INPUT_CLOCK_LEAD       = 1
+
 # Hold is repaired with 10 ps in hand at both corners, since hold inside a
 # tile reads a few ps worse in flat timing than through its view.
 export HOLD_SLACK_MARGIN      = 10

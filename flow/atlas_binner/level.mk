@@ -162,7 +162,7 @@ $(TOP)/timing/final/summary.txt: $(TOP_FINAL)/atlas_binner.odb $(TOP_TIMING)
 # Clock trees and repair at both corners
 # -----------------------------------------------------------------------------
 
-TOP_CTS        := $(addprefix $(TOP_FLOW)/,clock_tree_prepare.tcl clock_tree_finish.tcl clock_balance.tcl) \
+TOP_CTS        := $(addprefix $(TOP_FLOW)/,clock_tree_prepare.tcl clock_tree_finish.tcl clock_balance.tcl scan_reorder.tcl) \
                   tools/keep_tree.tcl
 TOP_GROUTE     := $(TOP_FLOW)/route_balance.tcl
 
