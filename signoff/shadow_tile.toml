@@ -4,7 +4,10 @@
 
 include = "signoff/shadow_tile.limits.toml"
 design  = "designs/shadow_tile.json"
-patience = 4
+
+# The RTL comparison's proof of the tile's registers takes about 12 minutes,
+# and a patience of 4 cut it off at 10, which left 124 easy points undecided
+patience = 16
 
 [files]
 synth = "build/shadow_tile/synth/shadow_tile.v"
