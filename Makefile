@@ -335,21 +335,38 @@ ci-tile: place-tile
 	$(MAKE) --no-print-directory equiv-tile
 	$(MAKE) --no-print-directory early-tile
 
-# Everything that continuous integration runs. The included make files add
-# their own targets to CI_TARGETS.
-CI_TARGETS     += ci-signoff ci-model ci-tile ci-top
-
-# Sign-off's own checks of the RTL and bench at both levels, with coverage
-# since RTL freeze, each run in a folder of its own, since a run empties its
-# folder
+# Everything that continuous integration runs, in three lanes side by side:
+# sign-off's RTL and bench checks of the top, those of the tile, and the
+# model's tests with the flows and early checks. The top's mutant check is
+# the longest, so its lane gets most of the cores. Each sign-off run has a
+# folder of its own, since a run empties its folder.
+CI_TOP_CORES   ?= 9
+CI_TILE_CORES  ?= 4
+CI_FLOW_CORES  ?= 2
 SIGNOFF_CORES  ?= 8
 
-.PHONY: ci-signoff ci-model ci-top
-ci-signoff:
+CI_LANES       := ci-signoff-top ci-signoff-tile ci-flows
+CI_FLOW_STEPS  := ci-model ci-tile ci-top
+
+.PHONY: ci ci-signoff ci-signoff-tile ci-signoff-top ci-flows ci-model ci-top
+ci:
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_LANES)
+
+ci-signoff: ci-signoff-tile ci-signoff-top
+
+ci-signoff-tile:
 	signoff run signoff/shadow_tile.toml --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/signoff/ci_shadow_tile -j $(SIGNOFF_CORES)
+	    --out $(BUILD)/signoff/ci_shadow_tile -j $(CI_TILE_CORES)
+
+ci-signoff-top:
 	signoff run signoff/atlas_binner.toml --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/signoff/ci_atlas_binner -j $(SIGNOFF_CORES)
+	    --out $(BUILD)/signoff/ci_atlas_binner -j $(CI_TOP_CORES)
+
+# The flows share the tile's build, so their steps run one after another
+ci-flows:
+	@for step in $(CI_FLOW_STEPS); do \
+	    $(MAKE) --no-print-directory TOOL_THREADS=$(CI_FLOW_CORES) $$step || exit 1; \
+	done
 
 # The reference model's own tests, with the committed cases regenerated and compared
 ci-model:
@@ -360,9 +377,6 @@ ci-top: views-tile
 	$(MAKE) --no-print-directory synth-top
 	signoff run signoff/atlas_binner.toml --early $(BUILD)/atlas_binner/synth/atlas_binner.v \
 	    --out $(BUILD)/signoff/early_atlas_binner
-
-.PHONY: ci
-ci: $(CI_TARGETS)
 
 # -----------------------------------------------------------------------------
 # Top level
