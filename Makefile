@@ -399,6 +399,7 @@ endif
 -include tb/scan.mk
 -include tb/reset.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 -include scripts/drop.mk
 
 # -----------------------------------------------------------------------------

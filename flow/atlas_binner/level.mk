@@ -266,14 +266,14 @@ image-routed-top: $(TOP_FINAL)/atlas_binner.def $(TOP_FLOW)/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit $(TOP_FLOW)/image.tcl > $(TOP)/routed_image.log 2>&1
 
 # -----------------------------------------------------------------------------
-# Views of the top and the hand-off set
+# Views of the top
 # -----------------------------------------------------------------------------
 
 # Abstract and timing views of the routed top with extracted parasitics,
 # each corner in a session of its own
 TOP_VIEWS      := $(TOP)/views
 
-.PHONY: views-top handoff
+.PHONY: views-top
 views-top: $(TOP_VIEWS)/atlas_binner.lef $(TOP_VIEWS)/atlas_binner_fast.lib $(TOP_VIEWS)/atlas_binner_typical.lib
 
 $(TOP_VIEWS)/atlas_binner.lef $(TOP_VIEWS)/atlas_binner_slow.lib &: $(TOP_FINAL)/atlas_binner.odb scripts/top_views.tcl $(TOP_SDC) $(TILE_LIB_SLOW)
@@ -286,22 +286,3 @@ $(TOP_VIEWS)/atlas_binner_%.lib: $(TOP_FINAL)/atlas_binner.odb scripts/top_views
 	@mkdir -p $(TOP_VIEWS)
 	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb DESIGN_SDC=$(TOP_SDC) VIEW_CORNER=$* TILE_VIEWS=$(TILE_VIEWS) \
 	VIEW_LIB=$@ $(call pnr_script,scripts/top_views.tcl,$(TOP_VIEWS)/$*.log)
-
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, gathered for
-# integration. The SDC of a view is the functional one without its driving
-# cells, as the view was written from it.
-HANDOFF        := $(BUILD)/handoff
-
-handoff: views-tile views-top gds-tile gds-top
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/shadow_tile $(HANDOFF)/atlas_binner
-	cp $(TILE_FINAL)/shadow_tile.gds $(TILE_FINAL)/shadow_tile.v $(TILE_VIEWS)/shadow_tile.lef \
-	   $(TILE_VIEWS)/shadow_tile_*.lib $(TILE_VIEWS)/shadow_tile_*.spef $(HANDOFF)/shadow_tile/
-	cp $(TOP_FINAL)/atlas_binner.gds $(TOP_FINAL)/atlas_binner.v $(TOP_VIEWS)/atlas_binner.lef \
-	   $(TOP_VIEWS)/atlas_binner_*.lib $(TOP_VIEWS)/atlas_binner_*.spef $(HANDOFF)/atlas_binner/
-	cp $(TILE_VIEWS)/shadow_tile_slow.sdc $(HANDOFF)/shadow_tile/shadow_tile.func.sdc
-	cp $(TOP_VIEWS)/atlas_binner_slow.sdc $(HANDOFF)/atlas_binner/atlas_binner.func.sdc
-	cp constraints/shadow_tile.scan_shift.sdc $(HANDOFF)/shadow_tile/
-	cp constraints/atlas_binner.scan_shift.sdc $(HANDOFF)/atlas_binner/
-	cp flow/shadow_tile/pin_order.txt $(HANDOFF)/shadow_tile/shadow_tile_pin_order.txt
-	mkdir -p $(HANDOFF)/ir && cp runs/ir/*.png $(HANDOFF)/ir/
-	@ls -l $(HANDOFF)/*
