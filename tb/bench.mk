@@ -5,6 +5,9 @@
 BENCH_DIR     := $(BUILD)/tb
 BENCH_TOP     := atlas_binner_tb
 BENCH_FILES   := tb/axi_lite_master.sv tb/chunk_scoreboard.sv tb/atlas_binner_tb.sv
+# Bound inside the design, so sign-off's bench, which is BENCH_FILES alone,
+# leaves it out
+BENCH_PROBES  := tb/face_unit_probe.sv
 BENCH_RTL     := $(sort $(wildcard rtl/*.sv)) macros/fakeram_256x128.sv macros/fakeram7_256x32.sv
 BENCH_CELLS   := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_EXE     := $(BENCH_DIR)/obj/V$(BENCH_TOP)
@@ -28,10 +31,10 @@ BENCH_START   = +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED)
 .PHONY: bench bench-build
 bench-build: $(BENCH_EXE)
 
-$(BENCH_EXE): $(BENCH_FILES) $(BENCH_RTL) tb/bench.mk
+$(BENCH_EXE): $(BENCH_FILES) $(BENCH_PROBES) $(BENCH_RTL) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	verilator $(BENCH_VFLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
-	    $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS) > $(BENCH_DIR)/build.log 2>&1 \
+	    $(BENCH_FILES) $(BENCH_PROBES) $(BENCH_RTL) $(BENCH_CELLS) > $(BENCH_DIR)/build.log 2>&1 \
 	    || (grep -m 20 "%Error" $(BENCH_DIR)/build.log; exit 1)
 
 # Runs every entry of BENCH_RUNS with the simulator command $(1) and leaves
@@ -80,5 +83,7 @@ bench-fault: $(BENCH_EXE)
 	else \
 	    echo "bench-fault: the altered entry was not caught"; exit 1; \
 	fi
+
+sim: BENCH_FILES += $(BENCH_PROBES)
 
 -include tools/sim.mk

@@ -4,6 +4,8 @@
 
 RESET_DIR       := $(BUILD)/reset
 RESET_BENCH     := tb/tile_reset_probe.sv tb/reset_check_tb.sv
+# Bound into the face units, which the routed netlists no longer hold
+RESET_PROBES    := tb/face_unit_probe.sv
 RESET_RTL       := $(sort $(wildcard rtl/*.sv))
 RESET_MACROS    := macros/fakeram_256x128.sv macros/fakeram7_256x32.sv
 RESET_MODELS    := $(PLATFORM_DIR)/verilog/stdcell
@@ -27,7 +29,7 @@ define reset_run
 	@start=$$(date +%s.%N); \
 	$(1) $(2) > $(3)/sim.log 2>&1; status=$$?; \
 	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	grep -h "^checked\|^start\|rose:\|^cycles\|^first\|unknown (" $(3)/sim.log; \
+	grep -h "^checked\|^start\|rose:\|^cycles\|^first\|unknown (\|face unit probe\|stage valids" $(3)/sim.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^RESET CHECK PASS" $(3)/sim.log; then \
 	    printf "%s: FAIL after %.1f s, exit status %d, log in %s\n" $@ $$seconds $$status $(3)/sim.log; exit 1; \
 	fi; \
@@ -60,7 +62,7 @@ ifeq ($(CHECK_BREAK),reset)
 	fi
 	@diff rtl/chunk_output.sv $(RESET_DIR)/break/chunk_output.sv || true
 endif
-	$(call reset_run,$(RESET_SIM),$(RESET_BENCH) $(RESET_SOURCES) $(RESET_MACROS) \
+	$(call reset_run,$(RESET_SIM),$(RESET_BENCH) $(RESET_PROBES) $(RESET_SOURCES) $(RESET_MACROS) \
 	    $(RESET_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v,$(RESET_RUN_DIR))
 
 # -----------------------------------------------------------------------------
