@@ -7,7 +7,8 @@ before design work began, by working concrete cases through it. Rows 1 to 11
 are the faults that the review showed, and rows 12 and 13 came from a second
 reading of the fixed plan. Rows 14 and 15 are counterexamples of the Murphi
 models that held for the plan as written. The Shadow Atlas Binner
-Specification carries every fix.
+Specification carries every fix of rows 1 to 15. Rows 16 and 17 came from
+the sign-off of the first layout of both levels.
 
 1 Findings
 ==========
@@ -158,3 +159,30 @@ test or run that covers it.
        banks in one cycle.
      - Murphi append_bank and its defect run append_bank_slow_refill,
        +test=eof
+   * - 16
+     - Sign-off's drop solver draws each tile instance's whole current at
+       one node in the tile's middle. With M7 pairs at 2.7 um over the
+       tiles, the nearest V6 array stood 0.75 um from that node on the
+       tile's M6 pin, and the top read 2.165% on VDD and 2.132% on VSS
+       against its 2.0% share (make signoff run 3, commit dd65f1a).
+     - serious
+     - Over the tiles, M7 pairs of 0.544 um straps stand 0.096 um apart, a
+       pair straddling the tile's middle, at 1.344 um over the west 165 um
+       and 2.688 um over the east end, where the top's signals reach the
+       tile's pins (Top Power Grid and its Static Drop, section 6).
+     - sign-off's ir check, 1.62% VDD and 1.68% VSS in make signoff run 4
+       at commit 984d5dd
+   * - 17
+     - The routed top held 7,569 hold buffers, 21% of its cells. Scan
+       chains stitched before the tree joined flops on different clock
+       leaves at 4,857 steps, SRAMs clocked with their bank registers
+       needed up to five buffers an input for their 50 ps of hold, and
+       input ports' capture registers sat at the mean arrival that the port
+       budgets count from (make signoff run 3).
+     - serious
+     - Chains are reordered by clock leaf once the tree stands, each SRAM
+       is clocked two buffer levels above its leaf, and the capture
+       registers of input ports, or their clock gates, one level up (Hold
+       Buffers of the Top).
+     - ``make hold-buffers-top``, 3,853 of 31,277 cells in make signoff
+       run 4 at commit 984d5dd, with hold +12.5 ps at FF in both modes

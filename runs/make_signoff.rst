@@ -21,6 +21,7 @@ HOME, on eight threads. Table 1 gives the runs and their wall times.
                                                                                  ``ir`` open
    3     dd65f1a ``signoff``                               PASS, 27 checks       OPEN, 27 passed,     113 min
                                                                                  ``ir`` open
+   4     984d5dd ``signoff SIGNOFF_ARGS=--record``         PASS, 26 checks       PASS, 28 checks      105 min
    ===== ======= ========================================= ===================== ==================== =======
 
 In run 2 the tile reached GDS after one minute and its sign-off ended after
@@ -40,6 +41,32 @@ which this version held to 20,000 random cycles for 484 of the 16,063
 compare points (360 in run 2), all still in the face units' product
 registers. The run took longer because the top's mutant check alone took
 46 minutes. Section 2 gives what its drop files show.
+
+Run 4 is the closing run of the grid and hold work, at commit ``984d5dd``,
+in a fresh clone with an empty HOME, with sign-off on twelve threads. Its
+first start asked for ``--record --release`` at once, which the sign-off
+command refuses (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``) after both levels had been built
+from the RTL, in about eleven minutes. ``make signoff SIGNOFF_ARGS=--record``
+then ran in the same clone, rebuilt nothing, since no input had changed,
+and took the 105 minutes of Table 1. Both levels gave SIGNOFF PASS::
+
+    SIGNOFF PASS shadow_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  ir           2 of 2 items passed, 1294 s
+    PASS  drc          3 of 3 items passed, 2901 s
+    SIGNOFF PASS atlas_binner: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The tile's figures equal run 3's, but its RTL comparison, with a patience
+of 16, now leaves only the 360 product points on random cycles (RTL
+Comparison of the Tile at Sign-Off). The top reads setup +46.2 ps at SS,
+hold +30.4 ps at SS and +12.5 ps at FF in both modes, 246.1 mW, and a drop
+of 1.622% on VDD and 1.681% on VSS against 2.0%. It holds 31,277 cells, of
+which 3,853 are hold buffers (Hold Buffers of the Top). Both levels meet
+their locked outline goals (``die_area_um2``). Every own check passed, as
+Table 3 gives, and the figures went into ``runs/signoff.csv``. The final
+DEFs of both levels equal, byte for byte, those of the working build at
+commit 9a9bfc2 on which the grid and hold figures were taken (SHA-256
+f39e54e4 for the top, 4469f0bf for the tile).
 
 In run 1 the tile reached GDS after 2.5 minutes and its sign-off ended after
 17.5, the top reached GDS after 20 minutes and its sign-off ended after 50.
@@ -104,24 +131,25 @@ own sign-off counts the drop inside the tile from those pins.
 3 Own Checks
 ============
 
-Run 2 then ran every own check in ``OWN_CHECKS`` on the layouts that it had
+Runs 2 and 4 then ran every own check in ``OWN_CHECKS`` on the layouts that they had
 built. Table 3 gives their results.
 
-.. table:: Table 3. Own checks of run 2
+.. table:: Table 3. Own checks of runs 2 and 4
 
-   ============================== ================================================== =======
-   Check                          Result                                             Verdict
-   ============================== ================================================== =======
-   ``scan-chains-tile``           4 chains, 1,590 edges                              pass
-   ``scan-chains-top``            16 chains, 3,321 edges                             pass
-   ``four-state-reset``           1,797 cycles, 0 unknown samples                    pass
-   ``four-state-reset-netlist``   1,797 cycles, 0 unknown samples                    pass
-   ``flat-timing``                setup +22.0 ps (func SS), hold +7.4 ps (FF)        pass
-   ``vt-share-tile``              13.1% of 32,459 cells                              pass
-   ``vt-share-top``               5.5% of 35,488 cells                               pass
-   ``start-utilization-tile``     56.16% of the core, within 0.42 of 56%             pass
-   ``instance-ir``                worst sum 0.98% (g_tile[0], VSS), top 1.13%        pass
-   ============================== ================================================== =======
+   ============================== ================================================== ================================================== =======
+   Check                          Run 2                                              Run 4                                              Verdict
+   ============================== ================================================== ================================================== =======
+   ``scan-chains-tile``           4 chains, 1,590 edges                              4 chains, 1,590 edges                              pass
+   ``scan-chains-top``            16 chains, 3,321 edges                             16 chains, 3,321 edges, 3,063 to 3,065 flops       pass
+   ``four-state-reset``           1,797 cycles, 0 unknown samples                    1,797 cycles, 0 unknown samples, face unit probe   pass
+   ``four-state-reset-netlist``   1,797 cycles, 0 unknown samples                    1,797 cycles, 0 unknown samples                    pass
+   ``flat-timing``                setup +22.0 ps (func SS), hold +7.4 ps (FF)        setup +22.0 ps (func SS), hold +7.4 ps (FF)        pass
+   ``vt-share-tile``              13.1% of 32,459 cells                              13.1% of 32,459 cells                              pass
+   ``vt-share-top``               5.5% of 35,488 cells                               8.1% of 31,277 cells                               pass
+   ``start-utilization-tile``     56.16% of the core, within 0.42 of 56%             56.16% of the core                                 pass
+   ``instance-ir``                worst sum 0.98% (g_tile[0], VSS), top 1.13%        worst sum 0.90% (g_tile[0], VSS), top 1.11%        pass
+   ``hold-buffers-top``           (not in run 2; 7,569 counted on run 3's layout)    3,853 of 31,277 cells, a report                    --
+   ============================== ================================================== ================================================== =======
 
 4 Not Checked
 =============

@@ -106,3 +106,9 @@ shadow_tile,func,make_signoff_3,dd65f1a,signoff,22.0,0.0,24.7,,0,4749,SS; sign-o
 shadow_tile,func,make_signoff_3,dd65f1a,signoff,360.7,0.0,7.4,,0,4749,FF
 atlas_binner,func,make_signoff_3,dd65f1a,signoff,51.6,0.0,23.2,27,0,5085,SS; sign-off 1.6d; SIGNOFF OPEN; tool row tried again; drop VDD 2.165% VSS 2.132% at one node per tile
 atlas_binner,func,make_signoff_3,dd65f1a,signoff,244.0,0.0,9.8,27,0,5085,FF
+shadow_tile,func,make_signoff_4,984d5dd,signoff,22.0,0.0,24.7,13,0,4749,SS; sign-off 1.6d; SIGNOFF PASS; patience 16; 360 RTL points on random cycles
+shadow_tile,func,make_signoff_4,984d5dd,signoff,360.7,0.0,7.4,,0,4749,FF
+atlas_binner,func,make_signoff_4,984d5dd,signoff,46.2,0.0,30.4,210,0,4757,SS; sign-off 1.6d; SIGNOFF PASS; drop VDD 1.622% VSS 1.681%; 3853 hold buffers
+atlas_binner,func,make_signoff_4,984d5dd,signoff,256.7,0.0,12.5,210,0,4757,FF
+atlas_binner,func,flat_timing,984d5dd,signoff,22.0,0.0,24.8,,,,SS; both levels flat; make signoff run 4
+atlas_binner,func,flat_timing,984d5dd,signoff,222.8,0.0,7.4,,,,FF; both levels flat; make signoff run 4

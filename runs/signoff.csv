@@ -5,18 +5,18 @@ atlas_binner,bench_first_write_cycles,20
 atlas_binner,bench_tile_interval_x100,100
 atlas_binner,bench_workload_from_ns,1098
 atlas_binner,bench_workload_to_ns,3172
-atlas_binner,cell_area_um2,5084.64
+atlas_binner,cell_area_um2,4757.28
 atlas_binner,core_area_um2,21933.9
 atlas_binner,die_area_um2,89250
 atlas_binner,excepted_endpoints,0
 atlas_binner,exceptions,2
-atlas_binner,hold_slack_ns,0.0098
+atlas_binner,hold_slack_ns,0.012451
 atlas_binner,period_ns,0.88889
-atlas_binner,power_mw,246.571
-atlas_binner,setup_slack_ns,0.051639
+atlas_binner,power_mw,246.086
+atlas_binner,setup_slack_ns,0.046213
 atlas_binner,synth_cells,20717
 atlas_binner,timed_endpoints,31406
-atlas_binner,wire_length_um,595973
+atlas_binner,wire_length_um,552999
 shadow_tile,bench_bin_interval_x100,198
 shadow_tile,bench_cycles,1800
 shadow_tile,bench_first_write_cycles,20

@@ -1,0 +1,84 @@
+=========================
+Hand-off Set Loaded Alone
+=========================
+
+1 Set
+=====
+
+``make handoff`` gathers each level's GDS, LEF, Liberty of the slow, typical
+and fast corners, netlist, SPEF of each corner and SDC of each mode, with the
+tile's pin order and the drop maps, into ``build/handoff/``. The SDCs of the
+first pass sourced a file of the sign-off command for the port budgets,
+which an integrator does not have. ``scripts/handoff_sdc.tcl`` now reads
+each mode's SDC in a timing session with the level's netlist and SPEF, and
+writes it back with ``write_sdc`` once the clocks are propagated, so that
+every port delay counts from one named register near the mean clock arrival
+at SS and FF (``-reference_pin``). The written files hold clocks,
+uncertainties, derates, case analysis, loads, driving cells (scan shift
+only) and port delays, and load with no other file. The source SDCs hold no
+false or multicycle paths.
+
+The set below was gathered from the build at commit 9a9bfc2, whose DEFs of
+both levels are byte for byte those of make signoff run 4 at commit 984d5dd.
+
+2 Loaded Alone
+==============
+
+``make handoff-check`` (``scripts/handoff_check.tcl``) loads each level's
+set in a fresh OpenROAD session for each mode and corner, with the ASAP7
+Liberty of the kit and the SRAMs' views, and nothing else of the project. It
+fails on a missing or empty file, on a ``source``, ``set`` or ``proc`` line
+in an SDC, on ports that differ between LEF, Liberty and netlist, on a
+loaded net without parasitics, on any warning but the kit's own Liberty
+ones, and on a count of unconstrained endpoints other than the source
+SDC's. A KLayout read holds each GDS to its LEF. Table 1 gives the slacks
+that it read, beside those of the same session with the source SDC.
+
+.. table:: Table 1. Slacks of the hand-off set loaded alone (ps)
+
+   ============ ========== ====== ======== ====== ====================
+   Level        Mode       Corner Setup    Hold   Source SDC
+   ============ ========== ====== ======== ====== ====================
+   shadow_tile  func       SS     16.5     22.8   16.5 / 24.4
+   shadow_tile  func       FF     375.9    2.6    375.7 / 3.0
+   shadow_tile  scan_shift SS     5559.2   32.4   5559.2 / 32.4
+   shadow_tile  scan_shift FF     5777.5   10.9   5777.0 / 10.4
+   atlas_binner func       SS     40.9     6.3    40.9 / 7.7
+   atlas_binner func       FF     251.9    2.5    251.0 / 5.8
+   atlas_binner scan_shift SS     5413.6   32.9   5414.6 / 32.9
+   atlas_binner scan_shift FF     5695.2   12.8   5697.2 / 12.8
+   ============ ========== ====== ======== ====== ====================
+
+TNS is zero in every case. The scan shift sessions leave 8,439 (tile) and
+9,030 (top) endpoints unconstrained, the functional D pins that
+``scan_en`` = 1 blocks, as the source SDC does. The one register that the
+written SDC counts from moves the port paths by up to 4 ps against the
+source's per-corner reference, which costs the top's functional hold at FF
+3.3 ps (input ``s_axi_wdata`` into ``u_regs.request_data``).
+
+The set's SPEF comes from the layout tool's extraction for the views, and
+the tile sits in the top as its Liberty view, so these slacks are not
+sign-off's. Sign-off reads the top's hold at FF as +12.5 ps and the tile's
+as +7.4 ps from its own extraction. An integrator timing with the set's
+SPEF sees the smaller margins of Table 1, all met.
+
+3 Bad Inputs
+============
+
+Each bad input failed every session, exit status 2::
+
+    make handoff-check CHECK_BREAK=file
+    [ERROR FLW-0965] Missing hand-off file .../shadow_tile_slow.spef.dropped.
+    make handoff-check CHECK_BREAK=source
+    [ERROR FLW-0966] .../shadow_tile.func.sdc, line 1 is no constraint: source /opt/signoff/sdc.tcl
+
+A copy of the set without ``atlas_binner.gds`` and the pin order failed in
+all eight sessions, and the GDS read reported ``atlas_binner.gds does not
+read``. These runs were made on the layouts of run 3, whose set differs
+only in the top.
+
+4 Not Checked
+=============
+
+The typical SPEF files are checked for presence only, and the typical
+Liberty views are loaded but not timed.
