@@ -44,7 +44,7 @@ handoff-set:
 	$(MAKE) --no-print-directory handoff-sdc
 	@ls -l $(HANDOFF)/*
 
-# Each mode's SDC sources the sign-off command's helper for its port
+# Each mode's SDC sources the sign-off command's SDC procedures for its port
 # budgets, which an integrator does not have. Each is read as sign-off reads
 # it at SS and at FF, recording the slacks, and then at both corners at
 # once, where write_sdc fixes the reference register nearest the mean clock
@@ -71,7 +71,7 @@ handoff-sdc:
 # as sign-off reads them, from the set's files and the kit alone. The GDS of
 # each level is read and held to its LEF. Every session runs, and the target
 # fails at the end if one failed. CHECK_BREAK=file (a parasitics file
-# missing) or source (a helper call put back in the SDC) writes into a
+# missing) or source (a call of those procedures put back in the SDC) writes into a
 # folder of its own.
 HANDOFF_CHECK  := $(HANDOFF_WORK)/check$(filter-out _none,_$(CHECK_BREAK))
 

@@ -7,7 +7,7 @@
 # or empty), REPORT, SUMMARY, PLATFORM_DIR and CHECK_BREAK. The session reads
 # the set's files and the kit's, nothing else, and times the mode on the
 # corner's parasitics. CHECK_BREAK=file looks for a parasitics file that is
-# not there, and source reads the SDC with a call of the sign-off helper put
+# not there, and source reads the SDC with a call of the sign-off SDC procedures put
 # back in, to see the check fail.
 set design   $::env(DESIGN)
 set mode     $::env(MODE)
@@ -75,7 +75,7 @@ foreach file $files {
 # Constraints stand alone
 # -----------------------------------------------------------------------------
 
-# The session would still find the helper on this machine, so a source line,
+# The session would still find those procedures on this machine, so a source line,
 # a variable or a proc is refused by reading the text
 set sdc $level/$design.$mode.sdc
 if {$break eq "source"} {
@@ -88,7 +88,7 @@ if {$break eq "source"} {
     puts -nonewline $sink $text
     close $sink
     set sdc $planted
-    puts "Planted: $planted sources the sign-off helper"
+    puts "Planted: $planted sources the sign-off SDC procedures"
 }
 set source [open $sdc]
 set number 0

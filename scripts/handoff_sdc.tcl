@@ -6,8 +6,8 @@
 # level's hand-off folder, with its netlist and parasitics), TILE_DIR (the
 # tile's hand-off folder, for the top), SOURCE_SDC, SDC_OUT, RECORD and
 # PLATFORM_DIR. The source SDC takes its port budgets from the sign-off
-# command's helper, which counts them from the register nearest the mean
-# clock arrival. With both corners in one session the helper picks the
+# command's SDC procedures, which count them from the register nearest the mean
+# clock arrival. With both corners in one session those procedures pick the
 # register nearest the mean at both, and write_sdc fixes that choice as a
 # plain -reference_pin, so the file stands alone. The two corners' libraries
 # differ in the arcs of a few logic cells, which a two-corner session drops
@@ -108,7 +108,7 @@ set body   [read $source]
 close $source
 file delete $written
 
-# A leftover call of the helper or a file read would tie the set to this
+# A leftover call of those procedures or a file read would tie the set to this
 # machine again
 foreach pattern {{^\s*source\s} {at_mean_arrival} {mean_clock_arrival} {::env}} {
     if {[regexp -line $pattern $body line]} { utl::error FLW 944 "write_sdc left '$line' in $::env(SDC_OUT)." }
