@@ -160,3 +160,22 @@ run without delays. ``make signoff`` does not run the checks that CI runs on
 the placed tile (floorplan and scan targets, flow checks, equivalence of the
 placed netlist), which the sign-off command's own equivalence and structure
 checks cover on the routed netlists.
+
+5 Release Runs
+==============
+
+Once run 4 had signed each level off, ``signoff run signoff/NAME.toml --release`` ran on it
+in the clone of run 4, against its layouts and the record that run 4 wrote
+(``runs/signoff.csv`` as committed at 8fc008d), the tile on four threads
+beside the top's run 4 and the top on eight afterwards. A release run takes
+every check and allows nothing open, and its record check compares every
+recorded figure::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS shadow_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS atlas_binner: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The tile's release run took 53 minutes and the top's 60. The lock check
+was not applicable in the clone, which has no locked limits beside it, as
+in continuous integration.
