@@ -38,7 +38,10 @@ input ports' capture registers one level up, C is B with the fault of
 section 3 mended, D adds a scan order that avoids later leaves, and E
 repairs hold to 3 ps before extraction. Layout C, from commit 9a9bfc2,
 is the one kept: 3,853 buffers, 51% of run 3's count. Built twice, it gave
-the same layout.
+the same layout, and make signoff run 4 at commit 984d5dd, from a fresh
+clone, built it byte for byte again and counted the same 3,853 with ``make
+hold-buffers-top``. Sign-off read its hold as +12.5 ps at FF in both modes
+and its setup as +46.2 ps at SS.
 
 2 Causes and Fixes
 ==================
