@@ -385,6 +385,7 @@ ci-top: views-tile
 # The top's flow brings its own targets; until it is there, these say so
 ifneq ($(wildcard flow/atlas_binner/level.mk),)
 include flow/atlas_binner/level.mk
+-include eco/eco1.mk
 else
 .PHONY: synth-top floorplan-top place-top early-top
 synth-top floorplan-top place-top early-top:

@@ -47,7 +47,7 @@ ORFS_TOP       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth-top floorplan-top place-top early-top
 synth-top: $(TOP)/synth.odb
 
-$(STAMPS)/synth-top: $(TOP_RTL) $(TOP_SDC) $(TILE_LIB_SLOW) tools/synth.tcl FORCE
+$(STAMPS)/synth-top: $(TOP_RTL) $(TOP_SDC) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) tools/synth.tcl FORCE
 	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC) $(TILE_LIB_SLOW) tools/synth.tcl tools/tools.mk -- "keep $(TOP_KEEP)"
 
 $(TOP)/synth.odb $(TOP)/synth/atlas_binner.v &: $(STAMPS)/synth-top
