@@ -425,6 +425,15 @@ alone drops the accesses in progress and leaves binning and the light
 registers untouched. Its minimum length covers the ``clk`` side's round trip,
 so no answer to an old request can complete a new one.
 
+In release 1.0 the response registers behind ``s_axi_bresp``,
+``s_axi_rresp`` and ``s_axi_rdata`` have no reset, so the three outputs are
+unknown after the first reset until the first response, which the protocol
+allows while the valid is low. Release 1.1 resets them with the AXI4-Lite
+reset, so that a gate-level simulation of the chip with unknowns propagated
+sees OKAY and 0 there (section 11). The core reset alone leaves them as they
+are unless it answers an open access, because they belong to the
+``axi_clk`` half.
+
 4.6 Test
 --------
 
@@ -982,3 +991,60 @@ cells. Coverage of the RTL by the twelve runs is 100% of lines and branches
 in the tile and 99.8% of lines and 99.7% of branches at the top. The one
 branch left open is the saturation of ``DISCARD_COUNT`` in ``chunk_pool``,
 which needs 2^32 discards.
+
+11 Release 1.1
+==============
+
+Release 1.1 is a functional ECO on the routed top of release 1.0 (commit
+984d5dd). Its only change is the reset of ``slave_error`` and ``rdata`` in
+``axi_regs`` by the registered AXI4-Lite reset, with the answer clock gate
+enabled while that reset is asserted (Shadow Atlas Binner Interface, section
+7.1). The tile is untouched.
+
+Release 1.0's RTL, testbench and scripts stay as they are, so that make
+still builds its databases. The RTL and test change is ``eco/eco1.patch``,
+which make applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/source``.
+The patched copy is synthesized with release 1.0's settings, and its netlist
+is the ECO's synthesized netlist. ``eco/eco1_cones.py`` simulates both
+syntheses on the same random values of every register output, port and
+macro output, and takes as changed each register input whose function
+differs. The changed set must equal ``eco/eco1.endpoints``, and every other
+register input of the layout must still compute release 1.0's function. Each
+changed input is then built in the layout from the patched cone, with every
+node that some net of the layout already computes taken from that net.
+Where the new function is the released one gated by a signal that the
+layout already has, one two-input gate at the register's input does it, and
+the released cone and its hold buffers stay in use.
+
+``eco/eco1.tcl`` applies the edits to release 1.0's final database. The fill
+gives way, the new cells are placed in free sites with every released cell
+held, gates left without loads are swept, and only the nets whose pins
+changed lose their wires and are routed again. Fill, extraction, the final
+netlist and the GDS follow, as in release 1.0's last stages. The scan
+chains keep their order and lengths, since no flop is added or moved.
+
+The ECO is signed off under ``signoff/atlas_binner_eco1.toml``, which reads
+the same locked limits and settings as release 1.0's top, with the patched
+copy as the design and its synthesis as the synthesized netlist. Its
+``[frozen]`` table starts from release 1.0's final DEF and keeps ports, pins,
+pin order, outline, placement and the clock tree. Its goals bound the ECO's
+size, as Table 17 gives.
+
+.. table:: Table 17. Size goals of the ECO
+
+   ================ ===== ====================================================
+   Figure           Bound Reason
+   ================ ===== ====================================================
+   cells_moved      0     no released cell moves
+   cells_removed    0     no released cell goes
+   cells_added      34    34 changed register inputs, one gate each
+   nets_rerouted    102   at most three nets for each changed input: its
+                          released net, its new net and its gating signal
+   ================ ===== ====================================================
+
+The released layout holds no spare cells, so the ECO takes new cells from
+the base layers. A metal-only version of it would need, near ``axi_regs``,
+34 two-input gates of the kinds that the ECO added (33 AND2 and one OR2),
+or as many spare cells that can be tied to serve as either, placed beside
+the response registers before release 1.0's detailed routing.
+
