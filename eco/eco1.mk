@@ -32,6 +32,9 @@ $(ECO1_SOURCE)/applied: $(STAMPS)/eco1-source
 	patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(ECO1_PATCH)
 	@touch $@
 
+# The testbench and the four-state reset check on the patched copy
+include eco/eco1_bench.mk
+
 # -----------------------------------------------------------------------------
 # Synthesis of the patched top
 # -----------------------------------------------------------------------------
