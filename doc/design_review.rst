@@ -8,7 +8,14 @@ are the faults that the review showed, and rows 12 and 13 came from a second
 reading of the fixed plan. Rows 14 and 15 are counterexamples of the Murphi
 models that held for the plan as written. The Shadow Atlas Binner
 Specification carries every fix of rows 1 to 15. Rows 16 and 17 came from
-the sign-off of the first layout of both levels.
+the sign-off of the first layout of both levels. Rows 18 to 22 came from a
+review of release 1.1's change (Shadow Atlas Binner Specification, section
+11) against the requirements alone, which worked each reset alone and
+together, in either order, at every cycle of an open access, at minimum
+length, with the first access after it and in scan shift, through a
+self-checking simulation of ``axi_regs`` with the patch applied. It found
+no fault in the RTL. The five rows are errors of the interface text, which
+is now fixed.
 
 1 Findings
 ==========
@@ -186,3 +193,60 @@ test or run that covers it.
        Buffers of the Top).
      - ``make hold-buffers-top``, 3,853 of 31,277 cells in make signoff
        run 4 at commit 984d5dd, with hold +12.5 ps at FF in both modes
+   * - 18
+     - An access answered at the first ``axi_clk`` edge at which
+       ``axi_rst_n`` is sampled low shows its valid until the second, and a
+       master with its ready high takes that response there. The text of
+       section 7.1 said that an access open at an AXI4-Lite reset gets no
+       response, and named only an answer at edge 2. This holds in both
+       releases.
+     - low
+     - Table 10a gives the answer at edge 1 a row of its own, and the text
+       says that it is the only answer a master can still take (Shadow
+       Atlas Binner Interface, section 7.1).
+     - ``+test=reset`` of the patched bench, whose AXI4-Lite reset sweep
+       lands the reset at every offset of a read and a write and accepts
+       that answer, with the response monitor judging the codes from the
+       third edge
+   * - 19
+     - With ``axi_rst_n`` low for ``L`` edges, the answer gate passes edges 3
+       to ``L + 2``, two of them after ``axi_rst_n`` is sampled high again,
+       and not edges 1 and 2. The text said that it passes every edge from
+       edge 3 while ``axi_rst_n`` is held low.
+     - low
+     - The text gives edges 3 to ``L + 2`` (section 7.1).
+     - the patched bench's response monitor, which expects OKAY and 0 from
+       the edge after the third and through the reset's last edges, in
+       every run
+   * - 20
+     - After scan shift, release 1.0's response registers keep scan data
+       until an answer, since they have no reset and the gate does not open
+       in reset. The text said that they keep it until the next reset or
+       answer in both releases.
+     - low
+     - The text gives release 1.0 the answer alone and release 1.1 the
+       answer or the next AXI4-Lite reset (section 7.1).
+     - the four-state reset check of the ECO'd routed top, which starts
+       from unknown registers as scan leaves them
+   * - 21
+     - A master that holds ``s_axi_awvalid`` into an AXI4-Lite reset has a
+       write of ``POOL_LIMIT`` accepted at the second edge that samples
+       the reset low. The write takes effect, while the hand-off is in
+       reset, and gets no response. A light write does not, since the
+       hand-off's reset holds ``cfg_write``. This is release 1.0's
+       behaviour, which the text left unsaid.
+     - note
+     - Section 7 now says that transfers at the first two edges count as
+       made before the reset, and that a global write accepted at the
+       second may take effect.
+     - no test; a master that follows the protocol drives its valids low
+       in reset
+   * - 22
+     - Section 6.3 said that the response codes read OKAY and 0 from the
+       AXI4-Lite reset on. They do so from the third edge of the reset and
+       only until the first response.
+     - note
+     - Section 6.3 gives the third edge and the first response.
+     - the patched bench's response monitor and the strict four-state
+       reset check
+

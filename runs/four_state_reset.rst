@@ -109,7 +109,43 @@ Should a downstream model reject unknown response codes with a low valid,
 ``slave_error`` would need a reset, or the Shadow Atlas Binner Interface
 would have to state that both codes are undefined until the first response.
 
-6 Not Covered
+6 Release 1.1
+=============
+
+Release 1.1 resets ``slave_error`` and ``rdata`` with the AXI4-Lite reset
+(Shadow Atlas Binner Interface, section 7.1), and its copy of the bench,
+from ``eco/eco1.patch``, fails on any unknown ``s_axi_bresp``,
+``s_axi_rresp`` or ``s_axi_rdata`` bit in a checked cycle, where release
+1.0's counted them. It also fails where the three are not OKAY and 0 from
+the third edge of an AXI4-Lite reset until the first response. ``make
+four-state-reset-eco1`` runs it on the patched RTL and ``make
+four-state-reset-netlist-eco1`` on the ECO'd routed top with the tile.
+Table 4 gives the runs, which were made in the working checkout at commit
+``4abfe56``.
+
+.. table:: Table 4. Strict check of the response codes and read data
+
+   ===================================== ============== =============== ========== =======
+   Run                                   Cycles checked Unknown samples Not OKAY/0 Verdict
+   ===================================== ============== =============== ========== =======
+   patched RTL                           1,807          0               0          pass
+   ECO'd routed top                      1,807          0               0          pass
+   release 1.0's routed top              1,807          1,218           408        fail
+   ===================================== ============== =============== ========== =======
+
+On release 1.0's netlist the first failures were::
+
+    ERROR: reset_check_tb.sv:140: s_axi_bresp unknown ('hX) in cycle 1 after both resets rose
+    ERROR: reset_check_tb.sv:140: s_axi_rdata unknown ('hxxxxxxxx) in cycle 1 after both resets rose
+    ERROR: ... bresp 00 rresp 00 rdata 'h53414201 in cycle 5 after axi_rst_n alone fell,
+           OKAY and 0 expected until the first response
+
+The last line is the read data of the ``ID`` read that the patched check
+makes before the AXI4-Lite reset alone, which release 1.0 keeps through
+that reset. ``make signoff`` runs both release 1.1 checks after the
+sign-off runs.
+
+7 Not Covered
 =============
 
 The run holds every input idle in its windows. Resets in mid-traffic and in
