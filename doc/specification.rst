@@ -1048,3 +1048,12 @@ the base layers. A metal-only version of it would need, near ``axi_regs``,
 or as many spare cells that can be tied to serve as either, placed beside
 the response registers before release 1.0's detailed routing.
 
+The project's own checks run on release 1.1's top as on release 1.0's:
+scan shift through every chain, flat timing, the SLVT share and the drop
+of every tile instance. The four-state reset check of the patched copy
+fails on any unknown response code or read data bit after the first reset,
+and ``tile-unchanged-eco1`` holds the tile's final DEF to release 1.0's
+digest. Make signoff run 5 at commit ``4abfe56`` gave SIGNOFF PASS for the
+tile and both tops, with 34 cells added, none moved or removed and 72 nets
+routed again (``runs/atlas_binner_eco1.rst``).
+

@@ -22,6 +22,8 @@ HOME, on eight threads. Table 1 gives the runs and their wall times.
    3     dd65f1a ``signoff``                               PASS, 27 checks       OPEN, 27 passed,     113 min
                                                                                  ``ir`` open
    4     984d5dd ``signoff SIGNOFF_ARGS=--record``         PASS, 26 checks       PASS, 28 checks      105 min
+   5     4abfe56 ``signoff SIGNOFF_ARGS=--record``         PASS, 26 checks       PASS, 28 checks;     87 min
+                                                                                 release 1.1 PASS, 29
    ===== ======= ========================================= ===================== ==================== =======
 
 In run 2 the tile reached GDS after one minute and its sign-off ended after
@@ -179,3 +181,67 @@ recorded figure::
 The tile's release run took 53 minutes and the top's 60. The lock check
 was not applicable in the clone, which has no locked limits beside it, as
 in continuous integration.
+
+6 Run 5, Release 1.1
+====================
+
+Run 5 is the closing run of release 1.1, at commit ``4abfe56``, in a fresh
+clone with an empty HOME, with the flows on eight threads and sign-off on
+twelve (``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``). It built
+release 1.0's tile and top from the RTL, applied the ECO of
+``runs/atlas_binner_eco1.rst`` and ran the sign-off command on the tile,
+release 1.0's top and release 1.1's top, then the own checks on both tops.
+It took 87 minutes: 18 for the flows and the tile's run, 30 for release
+1.0's top, 14 for release 1.1's and 25 for the own checks. All three gave
+SIGNOFF PASS::
+
+    SIGNOFF PASS shadow_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS atlas_binner: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    PASS  frozen       6 of 6 items passed, 148 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS atlas_binner_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The tile's and release 1.0's figures equal run 4's in every recorded
+value, so ``runs/signoff.csv`` kept their rows, and the run added
+release 1.1's. Table 4 gives the own checks of both tops.
+
+.. table:: Table 4. Own checks of run 5
+
+   ================================= ================================================ =======
+   Check                             Result                                           Verdict
+   ================================= ================================================ =======
+   ``scan-chains-tile``              4 chains, 1,590 edges                            pass
+   ``scan-chains-top``               16 chains, 3,321 edges, 3,063 to 3,065 flops     pass
+   ``scan-chains-top-eco1``          the same 16 chains, lengths and polarities       pass
+   ``four-state-reset``              1,797 cycles, 0 unknown samples                  pass
+   ``four-state-reset-netlist``      1,797 cycles, 0 unknown samples, 406 cycles of   pass
+                                     unknown codes with valid low, counted
+   ``four-state-reset-eco1``         1,807 cycles, 0 unknown, strict on responses     pass
+   ``four-state-reset-netlist-eco1`` 1,807 cycles, 0 unknown, strict on responses     pass
+   ``flat-timing``                   setup +22.0 ps (func SS), hold +7.4 ps (FF)      pass
+   ``flat-timing-eco1``              setup +22.0 ps (func SS), hold +7.4 ps (FF)      pass
+   ``vt-share-tile``                 13.1% of 32,459 cells                            pass
+   ``vt-share-top``                  8.1% of 31,277 cells                             pass
+   ``vt-share-top-eco1``             8.1% of 31,311 cells                             pass
+   ``start-utilization-tile``        56.16% of the core                               pass
+   ``instance-ir``                   worst sum 0.90% (g_tile[0], VSS), top 1.11%      pass
+   ``instance-ir-eco1``              worst sum 0.90% (g_tile[0], VSS), top 1.11%      pass
+   ``tile-unchanged-eco1``           the tile's DEF has release 1.0's digest          pass
+   ``hold-buffers-top``              3,853 of 31,277 cells, a report                  --
+   ================================= ================================================ =======
+
+Once run 5 had ended, ``signoff run --release`` ran in the same clone
+against its layouts and the record that it wrote: the tile on three
+threads while release 1.0's top was being signed off, in 33 minutes, and
+release 1.1's top on eight after the own checks, in 28 minutes::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS shadow_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 122 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS atlas_binner_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The lock check was not applicable in the clone, which has no locked limits
+beside it, as in continuous integration.
+

@@ -112,3 +112,11 @@ atlas_binner,func,make_signoff_4,984d5dd,signoff,46.2,0.0,30.4,210,0,4757,SS; si
 atlas_binner,func,make_signoff_4,984d5dd,signoff,256.7,0.0,12.5,210,0,4757,FF
 atlas_binner,func,flat_timing,984d5dd,signoff,22.0,0.0,24.8,,,,SS; both levels flat; make signoff run 4
 atlas_binner,func,flat_timing,984d5dd,signoff,222.8,0.0,7.4,,,,FF; both levels flat; make signoff run 4
+shadow_tile,func,make_signoff_5,4abfe56,signoff,22.0,0.0,24.7,13,0,4749,SS; sign-off 1.6d; SIGNOFF PASS; release 1.0's tile rebuilt; DEF digest as release 1.0
+shadow_tile,func,make_signoff_5,4abfe56,signoff,360.7,0.0,7.4,,0,4749,FF
+atlas_binner,func,make_signoff_5,4abfe56,signoff,46.2,0.0,30.4,210,0,4757,SS; sign-off 1.6d; SIGNOFF PASS; release 1.0's top rebuilt; figures as run 4
+atlas_binner,func,make_signoff_5,4abfe56,signoff,256.7,0.0,12.5,210,0,4757,FF
+atlas_binner_eco1,func,make_signoff_5,4abfe56,signoff,46.3,0.0,30.4,,0,4760,SS; sign-off 1.6d; SIGNOFF PASS; release 1.1 ECO; 34 cells added; 72 nets routed again; drop VDD 1.622% VSS 1.681%
+atlas_binner_eco1,func,make_signoff_5,4abfe56,signoff,256.7,0.0,12.5,,0,4760,FF
+atlas_binner_eco1,func,flat_timing,4abfe56,signoff,22.0,0.0,24.8,,,,SS; both levels flat; make signoff run 5
+atlas_binner_eco1,func,flat_timing,4abfe56,signoff,222.8,0.0,7.4,,,,FF; both levels flat; make signoff run 5

@@ -17,6 +17,24 @@ atlas_binner,setup_slack_ns,0.046213
 atlas_binner,synth_cells,20717
 atlas_binner,timed_endpoints,31406
 atlas_binner,wire_length_um,552999
+atlas_binner_eco1,bench_bin_interval_x100,198
+atlas_binner_eco1,bench_cycles,1800
+atlas_binner_eco1,bench_first_write_cycles,20
+atlas_binner_eco1,bench_tile_interval_x100,100
+atlas_binner_eco1,bench_workload_from_ns,1098
+atlas_binner_eco1,bench_workload_to_ns,3172
+atlas_binner_eco1,cell_area_um2,4760.25
+atlas_binner_eco1,core_area_um2,21933.9
+atlas_binner_eco1,die_area_um2,89250
+atlas_binner_eco1,excepted_endpoints,0
+atlas_binner_eco1,exceptions,2
+atlas_binner_eco1,hold_slack_ns,0.012451
+atlas_binner_eco1,period_ns,0.88889
+atlas_binner_eco1,power_mw,246.086
+atlas_binner_eco1,setup_slack_ns,0.046339
+atlas_binner_eco1,synth_cells,20755
+atlas_binner_eco1,timed_endpoints,31406
+atlas_binner_eco1,wire_length_um,553264
 shadow_tile,bench_bin_interval_x100,198
 shadow_tile,bench_cycles,1800
 shadow_tile,bench_first_write_cycles,20
