@@ -369,10 +369,14 @@ ci-signoff-eco1: eco1-source
 	signoff run signoff/atlas_binner_eco1.toml --only lock,design,bench \
 	    --out $(BUILD)/signoff/ci_atlas_binner_eco1 -j $(CI_ECO1_CORES)
 
-# The flows share the tile's build, so their steps run one after another
+# The flows share the tile's build, so their steps run one after another.
+# Each runs as a serial make: the layout flow's stage targets name no order
+# among themselves, and with job slots free beside the other lanes the
+# route stage's fill step once started before detailed routing had written
+# its database.
 ci-flows:
 	@for step in $(CI_FLOW_STEPS); do \
-	    $(MAKE) --no-print-directory TOOL_THREADS=$(CI_FLOW_CORES) $$step || exit 1; \
+	    $(MAKE) --no-print-directory -j 1 TOOL_THREADS=$(CI_FLOW_CORES) $$step || exit 1; \
 	done
 
 # The reference model's own tests, with the committed cases regenerated and compared
