@@ -77,12 +77,19 @@ start-utilization-tile:
 	@grep -h "^start_utilization" $(CHECKS)/start_utilization.log
 
 # -----------------------------------------------------------------------------
-# Hold buffers of the routed top
+# Hold buffers of both routed levels
 # -----------------------------------------------------------------------------
 
-# A report, not a check: the top's hold buffers counted by the endpoint that
-# each repairs
-OWN_REPORTS    += hold-buffers-top
+# A report, not a check: each level's hold buffers counted by the endpoint
+# that each repairs
+OWN_REPORTS    += hold-buffers-tile hold-buffers-top
+
+.PHONY: hold-buffers-tile
+hold-buffers-tile:
+	@mkdir -p $(CHECKS)
+	DESIGN_ODB=$(TILE_FINAL)/shadow_tile.odb REPORT=$(CHECKS)/hold_buffers_tile.txt \
+	$(call pnr_script,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_tile.log)
+	@cat $(CHECKS)/hold_buffers_tile.txt
 
 .PHONY: hold-buffers-top
 hold-buffers-top:

@@ -279,6 +279,59 @@ module atlas_binner_tb;
                          when, s_axi_awready, s_axi_wready, s_axi_arready));
   end
 
+  // Response codes and read data between responses. The third axi_clk edge
+  // that samples axi_rst_n low loads OKAY and 0, seen from the fourth such
+  // edge on, and a core reset keeps the last response's values. The two
+  // edges before the third may load an answer whose valid the reset hides,
+  // so they are not judged.
+  logic [1:0]  held_bresp = 0;
+  logic [1:0]  held_rresp = 0;
+  logic [31:0] held_rdata = 0;
+  logic        holding = 0;
+  string       held_from = "";
+  int          axi_low_edges = 0;
+
+  always @(posedge axi_clk) begin
+    string when;
+    logic  settling;
+
+    settling = axi_rst_n !== 1'b1 && axi_low_edges < 3;
+    if (axi_rst_n !== 1'b1)
+      axi_low_edges++;
+    else
+      axi_low_edges = 0;
+
+    if (settling) begin
+      holding = axi_low_edges == 3;
+      if (holding) begin
+        {held_bresp, held_rresp, held_rdata} = '0;
+        held_from = $sformatf("the third edge of axi_rst_n low in cycle %0d", cycle);
+      end
+    end else if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) begin
+      {held_bresp, held_rresp, held_rdata} = {s_axi_bresp, s_axi_rresp, s_axi_rdata};
+      held_from = $sformatf("the response in cycle %0d", cycle);
+      holding = rst_n !== 1'b1;
+    end else begin
+      if (rst_n !== 1'b1)
+        holding = 1;
+      // Each change is reported once, and a change before the first
+      // judgement stays expected until then.
+      if (judged && holding && {s_axi_bresp, s_axi_rresp, s_axi_rdata} !== {held_bresp, held_rresp, held_rdata}) begin
+        if (axi_rst_n !== 1'b1)
+          when = $sformatf("at edge %0d of axi_rst_n low", axi_low_edges);
+        else if (rst_n !== 1'b1)
+          when = "with rst_n low";
+        else
+          when = "with no response since the reset";
+        report($sformatf("bresp %b rresp %b rdata 0x%08h %s, expected %b %b 0x%08h from %s",
+                         s_axi_bresp, s_axi_rresp, s_axi_rdata, when,
+                         held_bresp, held_rresp, held_rdata, held_from));
+        {held_bresp, held_rresp, held_rdata} = {s_axi_bresp, s_axi_rresp, s_axi_rdata};
+        held_from = $sformatf("cycle %0d", cycle);
+      end
+    end
+  end
+
 
   // ===========================================================================
   // Watchdog
@@ -1050,6 +1103,7 @@ module atlas_binner_tb;
     logic [2:0]  result;
     logic [31:0] value;
     int          span;
+    int          slave_errors;
     int          step = kind == CORE ? 1 : 2;
     longint      accept_cycle;
 
@@ -1068,6 +1122,7 @@ module atlas_binner_tb;
     if (write)
       light_shadow[12] = 32'h0000_0777;
 
+    slave_errors = 0;
     for (int offset = 0; offset <= span; offset += step) begin
       logic [31:0] id;
       logic [2:0]  id_result;
@@ -1095,6 +1150,8 @@ module atlas_binner_tb;
       if (kind == CORE) begin
         if (first_result !== SLVERR && first_result !== OKAY)
           report($sformatf("%s: result %0d, expected SLVERR or OKAY", what, first_result));
+        if (first_result === SLVERR)
+          slave_errors++;
       end else if (first_result !== DROPPED && first_result !== OKAY && first_result !== SLVERR)
         report($sformatf("%s: result %0d", what, first_result));
       if (!write && first_result === OKAY && data !== old_value)
@@ -1114,6 +1171,30 @@ module atlas_binner_tb;
         light_shadow[write ? 11 : 10] = value;
       end else if (value !== 0)
         report($sformatf("%s: register holds 0x%08h after the core reset", what, value));
+    end
+
+    // The first offsets land before the answer, which must then be SLVERR
+    if (kind == CORE && slave_errors == 0)
+      report($sformatf("no %s open at rst_n was answered with SLVERR", write ? "write" : "read"));
+  endtask
+
+  // Each reset with no access open, after a read of ID, whose data is not
+  // 0, and after a read of an unmapped address, whose code is SLVERR. The
+  // response monitor judges the codes and the data through each reset and
+  // the idle cycles after it.
+  task automatic reset_after_responses();
+    logic [31:0] data;
+    logic [2:0]  result;
+    for (int kind = CORE; kind <= BOTH; kind++) begin
+      u_axi.read_expect(ID_ADDRESS, ID_VALUE);
+      pulse_reset(kind);
+      wait_ready();
+      repeat (16) @(negedge clk);
+      u_axi.read(12'h014, data, result);
+      expect_result($sformatf("read of 0x014 after %s", kind_name(kind)), result, SLVERR);
+      pulse_reset(kind);
+      wait_ready();
+      repeat (16) @(negedge clk);
     end
   endtask
 
@@ -1199,6 +1280,7 @@ module atlas_binner_tb;
     check_replay(1);
     check_replay(3);
     check_reset_values(1);
+    reset_after_responses();
 
     // a core reset while the chunk port is held back
     chunk_pattern = READY_RANDOM;

@@ -154,14 +154,41 @@ module reset_check_tb;
   `define CHECK_KNOWN(signal) \
     if ($isunknown(signal)) unknown_seen(`"signal`", $sformatf("'h%h", signal))
 
-  // Response bits may be unknown while their valid is low, as AXI allows,
-  // so they are counted apart and fail only when their valid is high.
-  int idle_response_unknown = 0;
+  // The third axi_clk edge that samples axi_rst_n low loads OKAY and 0
+  // into the response registers, which then hold until the first response.
+  int    axi_low_edges = 0;
+  logic  cleared = 0;
+  int    cleared_errors = 0;
+  string first_cleared = "";
+  string cleared_reported = "";
+
+  always @(posedge axi_clk)
+    if (axi_rst_n !== 1'b1)
+      axi_low_edges <= axi_low_edges + 1;
+    else
+      axi_low_edges <= 0;
+
+  function automatic void cleared_seen();
+    string text;
+    text = $sformatf("bresp %b rresp %b rdata 'h%h in cycle %0d after %s, OKAY and 0 expected until the first response",
+                     s_axi_bresp, s_axi_rresp, s_axi_rdata, phase_cycle, phase);
+    cleared_errors++;
+    if (first_cleared == "")
+      first_cleared = text;
+    if (cleared_reported != phase) begin
+      cleared_reported = phase;
+      fail(text);
+    end
+  endfunction
 
   // Outputs are judged at the falling edge of clk, where they have settled.
   // Cycle 1 is the cycle after the first rising edge that samples the
   // released reset high.
   always @(negedge clk) begin
+    if (axi_rst_n !== 1'b1 && axi_low_edges >= 3)
+      cleared = 1;
+    else if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)
+      cleared = 0;
     if (checking) begin
       checked_cycles++;
       `CHECK_KNOWN(prim_ready);
@@ -171,17 +198,14 @@ module reset_check_tb;
       `CHECK_KNOWN(s_axi_arready);
       `CHECK_KNOWN(s_axi_bvalid);
       `CHECK_KNOWN(s_axi_rvalid);
+      `CHECK_KNOWN(s_axi_bresp);
+      `CHECK_KNOWN(s_axi_rresp);
+      `CHECK_KNOWN(s_axi_rdata);
       if (chunk_valid === 1'b1)
         `CHECK_KNOWN(chunk_data);
-      if (s_axi_bvalid === 1'b1)
-        `CHECK_KNOWN(s_axi_bresp);
-      if (s_axi_rvalid === 1'b1) begin
-        `CHECK_KNOWN(s_axi_rresp);
-        `CHECK_KNOWN(s_axi_rdata);
-      end
-      if ((s_axi_bvalid === 1'b0 && $isunknown(s_axi_bresp)) ||
-          (s_axi_rvalid === 1'b0 && $isunknown(s_axi_rresp)))
-        idle_response_unknown++;
+      if (cleared && !$isunknown({s_axi_bresp, s_axi_rresp, s_axi_rdata})
+          && {s_axi_bresp, s_axi_rresp, s_axi_rdata} != '0)
+        cleared_seen();
     end
   end
 
@@ -350,7 +374,8 @@ module reset_check_tb;
     int start_unknown;
 
     $display("checked   every cycle: prim_ready chunk_valid s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid");
-    $display("checked   with valid:  chunk_data (chunk_valid) s_axi_bresp (s_axi_bvalid) s_axi_rresp s_axi_rdata (s_axi_rvalid)");
+    $display("checked   every cycle: s_axi_bresp s_axi_rresp s_axi_rdata, OKAY and 0 after axi_rst_n until the first response");
+    $display("checked   with valid:  chunk_data (chunk_valid)");
 
     // A four-state start leaves the ports unknown until a reset acts
     repeat (4) @(negedge clk);
@@ -376,15 +401,19 @@ module reset_check_tb;
     core_reset();
     idle_window();
     axi_read(FRAME_COUNT_ADDRESS, 32'd0);
+    axi_read(ID_ADDRESS, ID_VALUE);
 
+    // The read data of ID is not 0, so the reset alone must clear it
     axi_reset();
     idle_window();
     axi_read(ID_ADDRESS, ID_VALUE);
 
-    $display("cycles    %0d checked, %0d unknown samples, %0d cycles with a response unknown while its valid was low",
-             checked_cycles, unknown_samples, idle_response_unknown);
+    $display("cycles    %0d checked, %0d unknown samples, %0d cycles with a response code or read data not OKAY and 0 after an AXI4-Lite reset",
+             checked_cycles, unknown_samples, cleared_errors);
     if (unknown_samples != 0)
       $display("first     %s", first_unknown);
+    if (cleared_errors != 0)
+      $display("first     %s", first_cleared);
     $display("RESET CHECK %s", errors == 0 ? "PASS" : "FAIL");
     $finish;
   end
