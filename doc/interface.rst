@@ -381,10 +381,9 @@ are both waiting, the kind not served last goes first, and its response
 precedes the other's acceptance, so accesses to one address take effect in
 that order. Each access gets its response once the register has been read or
 written. The response codes and the read data are defined by the protocol
-only while their valid is high. Section 7.1 gives their values between
-responses. In release 1.0 they are unknown after the first reset until the
-first response. In release 1.1 they read OKAY and 0 from the third edge of
-each AXI4-Lite reset until the first response after it.
+only while their valid is high. Between responses they hold the values of
+section 7.1, which are OKAY and 0 from the third edge of each AXI4-Lite
+reset until the first response after it.
 
 Table 9 gives the responses.
 
@@ -446,47 +445,43 @@ the ready signals rise.
 The response codes and the read data come from two registers of the
 ``axi_clk`` half. ``slave_error`` drives bit 1 of both ``s_axi_bresp`` and
 ``s_axi_rresp``, whose bit 0 is always 0, and ``rdata`` drives
-``s_axi_rdata``. Both load only through the answer clock gate. In release
-1.0 the gate is enabled only in the cycle in which an access is answered,
-and the registers have no reset. Release 1.1 also enables the gate while the
-registered AXI4-Lite reset is asserted, and loads OKAY and 0 in those
-cycles. Nothing else changes. Table 10a gives the values by reset.
+``s_axi_rdata``. Both load only through the answer clock gate, which is
+enabled in the cycle in which an access is answered and while the
+registered AXI4-Lite reset is asserted. In the reset cycles the registers
+load OKAY and 0. Release 1.0 left the response codes and read data unknown
+after the first reset until the first response, and releases from 1.1 on
+give OKAY and 0 there.
 
-In the table, edge 1 is the first ``axi_clk`` edge at which ``axi_rst_n`` is
-sampled low and edge ``L`` the last, with ``L`` at least 4. The registered
-reset is asserted from edge 2 to edge ``L + 2``, so in release 1.1 the
-registers load OKAY and 0 at edges 3 to ``L + 2``. After edge 2,
-``s_axi_bvalid`` and ``s_axi_rvalid`` are already low while the registers may
-still hold an earlier value.
+Table 10a gives the values by reset. In it, edge 1 is the first ``axi_clk``
+edge at which ``axi_rst_n`` is sampled low and edge ``L`` the last, with
+``L`` at least 4. The registered reset is asserted from edge 2 to edge
+``L + 2``, so the registers load OKAY and 0 at edges 3 to ``L + 2``. After
+edge 2, ``s_axi_bvalid`` and ``s_axi_rvalid`` are already low while the
+registers may still hold an earlier value.
 
 .. table:: Table 10a. Response codes and read data by reset
 
-   ================================== ================================== ==================================
-   Case                               Release 1.0                        Release 1.1
-   ================================== ================================== ==================================
-   first reset after power-up, either unknown until the first response   OKAY and 0 from edge 3 of the
-   reset or both                                                         first ``axi_rst_n`` until the
-                                                                         first response; unknown before it
-                                                                         and after a core reset alone
-   ``axi_rst_n`` alone or with        the last response's values until   OKAY and 0 from edge 3 until the
-   ``rst_n``, no access open          the next response                  first response after the reset
-   ``axi_rst_n`` with an access open, the access gets no response, and   the access gets no response, and
-   answered after edge 1              the registers keep the last values OKAY and 0 from edge 3, even where
-                                      or load an answer made at edge 2   an answer loaded them at edge 2
-   ``axi_rst_n`` with an access open, the answer's valid is high from    the same, and OKAY and 0 from
-   answered at edge 1                 edge 1 to edge 2, and the master   edge 3
-                                      may take it at edge 2
-   ``rst_n`` alone, no access open    unchanged                          unchanged
-   ``rst_n`` alone, access open       the access is answered with        the same
-                                      SLVERR and 0 at the next
-                                      ``axi_clk`` edge after the core
-                                      reset reaches the ``axi_clk``
-                                      half, and the registers then hold
-                                      that answer
-   ``rst_n`` then ``axi_rst_n``,      the SLVERR answer is dropped if    the SLVERR answer is dropped if
-   access open                        its valid has not been taken, and  its valid has not been taken, and
-                                      the registers hold it              OKAY and 0 from edge 3
-   ================================== ================================== ==================================
+   ======================================= ===========================================================
+   Case                                    Response codes and read data
+   ======================================= ===========================================================
+   first reset after power-up, either      unknown until edge 3 of the first ``axi_rst_n``, then OKAY
+   reset or both                           and 0 until the first response. A core reset alone leaves
+                                           them unknown until the first response.
+   ``axi_rst_n`` alone or with ``rst_n``,  OKAY and 0 from edge 3 until the first response after the
+   no access open                          reset
+   ``axi_rst_n`` with an access open,      the access gets no response, and the registers hold OKAY
+   answered after edge 1                   and 0 from edge 3, even where an answer loaded them at
+                                           edge 2
+   ``axi_rst_n`` with an access open,      the answer's valid is high from edge 1 to edge 2, the
+   answered at edge 1                      master may take it at edge 2, and the registers hold OKAY
+                                           and 0 from edge 3
+   ``rst_n`` alone, no access open         unchanged
+   ``rst_n`` alone, access open            the access is answered with SLVERR and 0 at the next
+                                           ``axi_clk`` edge after the core reset reaches the
+                                           ``axi_clk`` half, and the registers then hold that answer
+   ``rst_n`` then ``axi_rst_n``, access    the SLVERR answer is dropped if its valid has not been
+   open                                    taken, and the registers hold OKAY and 0 from edge 3
+   ======================================= ===========================================================
 
 An access's transfer between the clocks runs from its acceptance, over the
 request toggle to the ``clk`` half and the response toggle back, to the
@@ -496,11 +491,11 @@ comes. An answer made at edge 1 is the only one that a master can still
 take, at edge 2. A core reset alone answers at any point of it, as Table
 10a gives, and a write whose request reached the ``clk`` half may have
 taken effect in either case.
-In release 1.1 the answer gate passes every ``axi_clk`` edge from edge 3 to
-edge ``L + 2`` of an AXI4-Lite reset, and under a core reset alone it passes
-only the answer's edge. In ``scan_shift`` the gate passes every edge in both
-releases. Afterwards the registers hold scan data until the next answer, or
-in release 1.1 also until the next AXI4-Lite reset.
+
+The answer gate passes every ``axi_clk`` edge from edge 3 to edge ``L + 2``
+of an AXI4-Lite reset, and under a core reset alone it passes only the
+answer's edge. In ``scan_shift`` the gate passes every edge. Afterwards the
+registers hold scan data until the next answer or the next AXI4-Lite reset.
 
 8 Timing at the Ports
 =====================

@@ -425,14 +425,15 @@ alone drops the accesses in progress and leaves binning and the light
 registers untouched. Its minimum length covers the ``clk`` side's round trip,
 so no answer to an old request can complete a new one.
 
-In release 1.0 the response registers behind ``s_axi_bresp``,
-``s_axi_rresp`` and ``s_axi_rdata`` have no reset, so the three outputs are
-unknown after the first reset until the first response, which the protocol
-allows while the valid is low. Release 1.1 resets them with the AXI4-Lite
-reset, so that a gate-level simulation of the chip with unknowns propagated
-sees OKAY and 0 there (section 11). The core reset alone leaves them as they
-are unless it answers an open access, because they belong to the
-``axi_clk`` half.
+The response registers behind ``s_axi_bresp``, ``s_axi_rresp`` and
+``s_axi_rdata`` belong to the ``axi_clk`` half. They reset with the
+registered AXI4-Lite reset, which also enables the answer clock gate, so
+that a gate-level simulation of the chip that propagates unknowns sees OKAY
+and 0 there from the reset until the first response (Shadow Atlas Binner
+Interface, section 7.1). A core reset alone leaves them as they are unless
+it answers an open access. The four-state reset check (section 8.4) takes
+an unknown response code or read data bit after the first reset as an
+error.
 
 4.6 Test
 --------
@@ -854,9 +855,9 @@ RTL, section 5).
    +test=reset            each reset alone and both together at minimum length, in
                           mid-traffic, from a random start state, in each cycle of a
                           transfer between the clocks, an access in the first cycle
-                          after, no replay of the last write, and six core resets
-                          with every face unit busy or several dispatch rounds in
-                          flight
+                          after, no replay of the last write, each reset after a read
+                          of ``ID`` and after an SLVERR, and six core resets with
+                          every face unit busy or several dispatch rounds in flight
    +test=axi              every register, both responses, read and write arbitration,
                           accesses to one address in order
    +test=eof              culled end-of-frame primitive, back-to-back end-of-frame
@@ -882,7 +883,9 @@ busy at each completion, which exercises the wait of section 2.4 in every
 bank. After each of the six core resets in full tiles, the bench waits past
 the map clear, in which no chunk may leave, and plays the latency case,
 whose lists must match, so a valid left in a tile pipeline across a reset
-shows.
+shows. In every run the bench also holds the response codes and read data
+between responses to the values of the Shadow Atlas Binner Interface,
+section 7.1.
 
 All twelve runs pass in Verilator and in the four-state simulator. The
 assertion of section 2.5 is checked in the four-state simulator and in a
@@ -961,12 +964,14 @@ the runs recorded in ``runs/signoff.csv``.
 10 RTL Freeze
 =============
 
-The RTL is frozen at the files of ``rtl/`` and ``macros/`` as they stand at
-commit 48bf2ab. Both sign-off runs, the scan shift simulation, the
-four-state reset check and flat timing found nothing that called for a
-change to them. From the freeze on, an RTL change needs a reason from a
-report, a review or a failing test, and continuous integration measures
-coverage in every run besides the bench and mutants.
+The RTL of release 1.0 was frozen at the files of ``rtl/`` and ``macros/``
+as they stood at commit 48bf2ab. Both sign-off runs, the scan shift
+simulation, the four-state reset check and flat timing found nothing that
+called for a change to them. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and continuous
+integration measures coverage in every run besides the bench and mutants.
+Release 1.2 folds in release 1.1's change to ``axi_regs`` at commit
+02f16fa, the reset of the response registers (sections 4.5 and 11).
 
 The freeze fixes the outlines. The tile's outline follows from 3,964.0 um2
 of synthesized cells at the starting utilization of 56% (56.16% of the
@@ -992,68 +997,47 @@ in the tile and 99.8% of lines and 99.7% of branches at the top. The one
 branch left open is the saturation of ``DISCARD_COUNT`` in ``chunk_pool``,
 which needs 2^32 discards.
 
-11 Release 1.1
-==============
+11 Release History
+==================
 
-Release 1.1 is a functional ECO on the routed top of release 1.0 (commit
-984d5dd). Its only change is the reset of ``slave_error`` and ``rdata`` in
-``axi_regs`` by the registered AXI4-Lite reset, with the answer clock gate
-enabled while that reset is asserted (Shadow Atlas Binner Interface, section
-7.1). The tile is untouched.
+Table 17 lists the releases of the block.
 
-Release 1.0's RTL, testbench and scripts stay as they are, so that make
-still builds its databases. The RTL and test change is ``eco/eco1.patch``,
-which make applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/source``.
-The patched copy is synthesized with release 1.0's settings, and its netlist
-is the ECO's synthesized netlist. ``eco/eco1_cones.py`` simulates both
-syntheses on the same random values of every register output, port and
-macro output, and takes as changed each register input whose function
-differs. The changed set must equal ``eco/eco1.endpoints``, and every other
-register input of the layout must still compute release 1.0's function. Each
-changed input is then built in the layout from the patched cone, with every
-node that some net of the layout already computes taken from that net.
-Where the new function is the released one gated by a signal that the
-layout already has, one two-input gate at the register's input does it, and
-the released cone and its hold buffers stay in use.
+.. table:: Table 17. Releases
 
-``eco/eco1.tcl`` applies the edits to release 1.0's final database. The fill
-gives way, the new cells are placed in free sites with every released cell
-held, gates left without loads are swept, and only the nets whose pins
-changed lose their wires and are routed again. Fill, extraction, the final
-netlist and the GDS follow, as in release 1.0's last stages. The scan
-chains keep their order and lengths, since no flop is added or moved.
+   ======= ========= =============================================== ==========================
+   Release Commit    Made as                                         Sign-off
+   ======= ========= =============================================== ==========================
+   1.0     984d5dd   full implementation of both levels from the     SIGNOFF PASS at both
+                     RTL frozen at commit 48bf2ab                    levels, make signoff run 4
+   1.1     4abfe56   functional ECO on release 1.0's routed top      SIGNOFF PASS for the tile
+                                                                     and both tops, make
+                                                                     signoff run 5
+   1.2     none yet  full implementation of both levels from the     under way
+                     RTL that holds release 1.1's change
+   ======= ========= =============================================== ==========================
 
-The ECO is signed off under ``signoff/atlas_binner_eco1.toml``, which reads
-the same locked limits and settings as release 1.0's top, with the patched
-copy as the design and its synthesis as the synthesized netlist. Its
-``[frozen]`` table starts from release 1.0's final DEF and keeps ports, pins,
-pin order, outline, placement and the clock tree. Its goals bound the ECO's
-size, as Table 17 gives.
+In release 1.0 the response codes and read data stayed unknown after the
+first reset until the first response. Release 1.1 gave the response
+registers of ``axi_regs`` their reset by the registered AXI4-Lite reset
+(section 4.5) and left the tile untouched. The change was applied as a
+patch to a copy of the RTL and testbench, and a script placed the changed
+logic into release 1.0's final top with every released cell held, so the
+top kept its outline, pins, placement, clock tree and scan chains. It was
+signed off under a configuration of its own with release 1.0's limits, a
+``[frozen]`` table on release 1.0's final DEF and goals on the size of the
+change. It added 34 cells, moved or removed none, and routed 72 nets again
+(``runs/atlas_binner_eco1.rst``).
 
-.. table:: Table 17. Size goals of the ECO
+Releases 1.0 and 1.1 are rebuilt from a clean clone of their own commits.
+At commit 984d5dd ``make signoff`` builds and signs off release 1.0. At
+commit 4abfe56 it builds release 1.0's tile and top, applies the ECO and
+signs off the tile and both tops, and ``make gds-eco1`` builds release
+1.1's top up to its GDS without the sign-off runs.
 
-   ================ ===== ====================================================
-   Figure           Bound Reason
-   ================ ===== ====================================================
-   cells_moved      0     no released cell moves
-   cells_removed    0     no released cell goes
-   cells_added      34    34 changed register inputs, one gate each
-   nets_rerouted    102   at most three nets for each changed input: its
-                          released net, its new net and its gating signal
-   ================ ===== ====================================================
+Release 1.2 is built from ``rtl/`` as it stands, which holds release 1.1's
+change since commit 02f16fa, and ``make signoff`` builds and signs off its
+tile and top.
 
-The released layout holds no spare cells, so the ECO takes new cells from
-the base layers. A metal-only version of it would need, near ``axi_regs``,
-34 two-input gates of the kinds that the ECO added (33 AND2 and one OR2),
-or as many spare cells that can be tied to serve as either, placed beside
-the response registers before release 1.0's detailed routing.
-
-The project's own checks run on release 1.1's top as on release 1.0's:
-scan shift through every chain, flat timing, the SLVT share and the drop
-of every tile instance. The four-state reset check of the patched copy
-fails on any unknown response code or read data bit after the first reset,
-and ``tile-unchanged-eco1`` holds the tile's final DEF to release 1.0's
-digest. Make signoff run 5 at commit ``4abfe56`` gave SIGNOFF PASS for the
-tile and both tops, with 34 cells added, none moved or removed and 72 nets
-routed again (``runs/atlas_binner_eco1.rst``).
-
+Release 1.0 had no spare cells, so release 1.1's change took 34 new
+two-input gates (33 AND2 and one OR2) from the base layers. Release 1.2
+designs spare cells into its layout.
