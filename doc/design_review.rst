@@ -15,7 +15,11 @@ together, in either order, at every cycle of an open access, at minimum
 length, with the first access after it and in scan shift, through a
 self-checking simulation of ``axi_regs`` with the patch applied. It found
 no fault in the RTL. The five rows are errors of the interface text, which
-is now fixed.
+is now fixed. Rows 23 to 33 came from a review of release 1.2's recovery
+plan (Shadow Atlas Binner Release 1.2 Recovery Plan) against the
+requirements and the specification, which recomputed its budgets from the
+records of release 1.0 and tried a tied-clock spare flop and a scan flop's
+hold arcs in the timer.
 
 1 Findings
 ==========
@@ -249,4 +253,115 @@ test or run that covers it.
      - Section 6.3 gives the third edge and the first response.
      - the patched bench's response monitor and the strict four-state
        reset check
-
+   * - 23
+     - The plan made every spare ``dont_touch`` before the tree, the spare
+       flop included, and the tree builder stops on a ``dont_touch`` flop
+       (ODB-0370).
+     - serious
+     - The spare flop is left free until the tree stands and is made
+       ``dont_touch`` after it (plan, section 4.2).
+     - the tree stage of both levels with spares in place, and the spare
+       count before and after it
+   * - 24
+     - The spare flop is on no chain and its clock is tied low. The
+       project's own scan checks count every scan flop on a chain and fail
+       on 21 or 17 spares, and the timer reports an unclocked register.
+     - moderate
+     - The project's scan checks count spare flops apart. What sign-off's
+       checks say of a tied clock is read in their reports, and the
+       spare's design changes if one objects (plan, section 4.2).
+     - ``make check-floorplan-tile``, ``make scan-chains-tile
+       scan-chains-top`` and sign-off's ``constrained`` and ``structure``
+       checks on the layouts with spares
+   * - 25
+     - The tile's least input delay was planned for the functional SDC
+       alone. Sign-off's port entries allow no SDC minimum above their
+       first figure, and scan shift times the same inputs against 0 with
+       the D pin's hold arc live, so buffers that the functional minimum
+       spares fail hold in scan shift at FF. ``scan_in`` is fed by another
+       tile's chain, not by a top flop.
+     - serious
+     - 20 ps in both SDCs and both port entries of
+       ``signoff/shadow_tile.toml``. ``scan_in`` keeps 0 (plan, section
+       2.2, fix 4).
+     - sign-off's ``sdc`` and ``slack`` checks of the tile; the tile's
+       stage timing in scan shift at FF read -0.8 ps with the functional
+       minimum alone and +11.0 ps with both
+   * - 26
+     - The least input delay was to be read as the delay of the top's
+       output inverter and wire. The bound is the data's arrival at the pin
+       less the tile's mean register arrival, which the offset between the
+       two levels' trees and the reconvergence credit move. It was also to
+       be measured on release 1.0's layout, which release 1.2 replaces, and
+       a buffer on the shared root of a broadcast costs the far tiles setup
+       at SS.
+     - serious
+     - The figure is taken from flat timing as the arrival less the tile's
+       mean arrival at FF over all instances (27.5 ps least in release
+       1.0), measured again on release 1.2, with the tile laid out again
+       if it falls under 20 ps. The top's buffers at tile pins are counted
+       as a class of their own (plan, section 2.2).
+     - ``make flat-timing`` through-path setup and hold, and ``make
+       hold-buffers-top``
+   * - 27
+     - Hold buffers put into a routed tile with 2 ps of setup in hand move
+       their neighbours, and the plan checked setup nowhere in the stage
+       and gave no outcome for a third round that still misses.
+     - moderate
+     - The stage repairs setup in the same rounds, ahead of hold, routes
+       every net whose pins changed or moved, and lists a miss that remains
+       (plan, section 2.2, fix 1).
+     - the routed stage's log per round and sign-off's ``slack`` check of
+       both levels
+   * - 28
+     - Flat timing was not a target, and the flat check fails only below
+       0 ps. At the top, scan shift hold at FF read 7.9 ps flat against
+       9.8 ps alone in release 1.0.
+     - moderate
+     - Flat setup and hold are targets (+20 ps and +7 ps, Table 1), and the
+       flat check holds them.
+     - ``make flat-timing`` in all four sessions
+   * - 29
+     - With the tile at 250 ps, the top reaches 400 ps only if its tile
+       pins are reached within 150 ps at SS, against 191.1 ps in release
+       1.0, and LVT alone gives about 151 ps. The top's list held one
+       buffer, so "the strongest in the list" changed nothing.
+     - moderate
+     - The top's list holds BUFx12f, BUFx16f and BUFx24 in LVT, and the
+       top's target rests on the tile coming in under 250 ps (plan,
+       section 3.2).
+     - the top's ``clock_latency_ns`` at sign-off and the tile pin arrival
+       after the tree
+   * - 30
+     - Fifteen top groups at 23 um of pitch fill the whole spine, so the
+       four beside the register file were either extra or left the north
+       end uncovered, and six groups within 30 um of the response
+       registers offer 30 AND functions for release 1.1's 33.
+     - moderate
+     - Ten groups along the spine and seven beside the register file, each
+       with six AND functions (plan, section 4).
+     - ``make spare-reach-top`` on release 1.2's top
+   * - 31
+     - The SRAM and input capture leads were kept in buffer levels, and an
+       LVT level is shorter, so the SRAMs lose about 5 ps of their 28.5 ps
+       lead at FF.
+     - minor
+     - The leads are read in ps once the tree stands and the levels chosen
+       again if short (plan, section 3.2).
+     - the tree stage's report and the SRAM class of ``make
+       hold-buffers-top``
+   * - 32
+     - The plan gave sign-off's rule for registers at ports as 30 ps of the
+       mean. Sign-off states 5% of the period or 30 ps on ASAP7, and passed
+       the top at 36.2 ps.
+     - minor
+     - The plan quotes the rule as sign-off states it.
+     - sign-off's ``clocks`` check of both levels
+   * - 33
+     - The group size (13 or 14 cells), the top's repair total (5,300
+       against 5,123 buffers) and the baseline layout of Table 2 did not
+       agree, and hold buffers were credited 0.3 mW for 0.26.
+     - minor
+     - The plan gives 14 cells a group, names the removed buffers and the
+       layout that Table 2 reads, and 0.26 mW.
+     - none; text

@@ -38,6 +38,7 @@ sign-off measures as goals.
    cell area, top                    4,757.28 um2    below           ``cell_area_um2``
    setup slack, SS, each level       +22.0, +46.2 ps +20 ps or more  ``setup_slack_ns``
    hold slack, FF, each level        +7.4, +12.5 ps  +7 ps or more   ``hold_slack_ns``
+   flat setup SS, hold FF            +22.0, +7.4 ps  +20, +7 ps      ``make flat-timing``
    gcell edges over capacity         13, 210         none, or traced report
    ================================= =============== =============== ================
 
@@ -75,6 +76,11 @@ mean slack that the path keeps with its buffers.
    total                                2,004             5,123
    ==================================== ====== ========== ====== ==========
 
+The top of commit 02f16fa holds 5,123 hold buffers against release 1.0's
+3,853, with the same flow. The count moves by about 1,000 between layouts
+that differ in small ways (Hold Buffers of the Top, section 4), and release
+1.1's change moved the placement. The causes below are read on this layout.
+
 The flow repairs hold to 10 ps, yet the buffered paths keep 21 to 97 ps at
 FF and more at SS, so most of the delay that the buffers add is not needed
 by the final layout. The flow repairs hold at three stages, each on the
@@ -90,6 +96,9 @@ wires of its stage. Table 3 gives what each repair added.
    after global routing                           427    465
    after detailed routing, extracted wires        --     208
    ============================================== ====== ======
+
+The top's repairs added 5,300 in all. Later setup repairs removed 177 of
+them, which leaves the 5,123 of Table 2.
 
 Three causes stand out.
 
@@ -132,22 +141,35 @@ sign-off's extraction, which a repair on extracted wires removes.
    scripted stage of each level (the top already has such a stage). The
    tree stage and global routing repair setup alone, and the flow's own
    repair at global routing no longer runs ahead of the top's clock
-   balance. The stage repairs both corners in rounds, each round
-   rerouting only the nets whose pins changed, until hold meets the margin
-   or three rounds have run.
+   balance. The hold buffers move their neighbours, so the stage repairs
+   setup in the same rounds, ahead of hold. Each round repairs both
+   corners and routes again every net whose pins changed or moved, and the
+   rounds end when both slacks meet their margins, when a round improves
+   neither, or after three. A miss that remains is listed in
+   ``signoff/pending`` with its figure. An ECO route that stops at a pin
+   without access (DRT-1231) on untouched nets gets those nets' wires
+   destroyed and is run again.
 2. The tile's chains are reordered by clock leaf after the tree with the
    top's script, which keeps each chain's flops, length and ends.
 3. The hold margin is set from the gap between the stage's extraction and
    sign-off's, measured on the first layout of fix 1, with 7 ps to be left
    at sign-off.
-4. The tile's input budget gets a minimum delay that the top guarantees.
-   Every tile input is driven by a top flop through its output inverter and
-   the spine wire, whose least delay at FF is measured on release 1.0's
-   top, and the tile's Liberty view keeps the true hold need at each input
-   pin, so the top's sign-off and flat timing judge the real path. Any
-   buffer that the top then needs serves all eight tiles from one net.
-5. The tree's balance between gated and free branches (section 3) shortens
-   the late-leaf skew that remains.
+4. The tile's functional inputs get a least input delay that the top
+   guarantees. The figure is the data's arrival at each tile input pin
+   less the tile's mean register clock arrival, at FF, in flat timing,
+   over all eight instances. Release 1.0 gave at least 27.5 ps
+   (``cfg_wdata``), 41 ps on the other configuration inputs and 51.2 ps on
+   the primitive bus. The tile counts 20 ps, in both modes, in both SDCs
+   and in both port entries of its sign-off configuration. ``scan_in``,
+   which a tile's chain feeds from another tile, keeps 0. The tile's
+   Liberty view keeps the tile's own hold need at each input pin, so the
+   top's sign-off times the real path there, and flat timing of release
+   1.2 measures the figure again. Should it fall under 20 ps, the tile is
+   laid out again with the new figure. The top's hold buffers in front of
+   tile pins are counted as their own class, inside the top's 1,900.
+5. The shorter LVT tree of section 3 shortens the late-leaf skew that
+   remains, since the 5% derates act on every stage that launch and
+   capture do not share.
 
 Each fix is judged on the layout's hold buffer count by class and on the
 hold and setup slack at sign-off.
@@ -170,8 +192,8 @@ is 281.8 ps at SS over six to eight stages, all in RVT. The plan:
   against the tile's 21 mW.
 * A clock gate that drives more than 64 registers is sized up (ICGx2 to
   ICGx5) before the tree, so that its branch needs one buffer level fewer.
-* The skew bound of 25 ps stays, so that the port registers stay within
-  sign-off's 30 ps of the mean.
+* The skew bound of 25 ps stays, so that the port registers stay near the
+  mean arrival, as sign-off asks (5% of the period or 30 ps on ASAP7).
 
 3.2 Top
 -------
@@ -182,14 +204,19 @@ of insertion sets how early their pins must be reached. The top's insertion
 is the tile pin's arrival plus the tile's insertion. The plan:
 
 * LVT buffers in the top's tree as in the tile.
-* Every second of tile insertion saved comes off the top's insertion as
+* Every ps of tile insertion saved comes off the top's insertion as
   well, and removes balancing buffers in front of the top's registers,
   which saves clock power.
-* The path to the tile pins gets the strongest buffer that the tree's list
-  offers at its root, so that the eight pins are reached in at most three
-  stages.
+* The tree's list holds BUFx12f, BUFx16f and BUFx24 in LVT, with BUFx24 at
+  the root, so that the eight pins are reached in at most three stages.
+  With the tile at 250 ps, the pins must be reached within 150 ps at SS for
+  400 ps at the top, against 191.1 ps in release 1.0, so the top's target
+  rests on the tile's insertion coming in under 250 ps.
 * SRAM and input port capture clocking (``SRAM_CLOCK_LEAD``,
-  ``INPUT_CLOCK_LEAD``) and the axi_clk chain stay as they are.
+  ``INPUT_CLOCK_LEAD``) and the axi_clk chain stay. In release 1.0 the
+  SRAMs' two levels gave 28.5 ps of lead at FF. An LVT level is shorter,
+  so the lead is read in ps once the tree stands, and the levels are
+  chosen again if it falls short of the SRAMs' 50 ps hold need.
 
 Each level's clock power is recorded before and after (sign-off's
 ``clock_power_mw``), with the insertion and skew at SS and FF.
@@ -222,28 +249,39 @@ one tie-low cell that drives every spare input of the group.
    TIELOx1           1     drives every input of the group
    ================= ===== ==============================================
 
+A group holds 14 cells. With the AO21 as an AND with its third input low,
+it offers six AND functions (three AND2, two NAND2 with an inverter and the
+AO21) and two OR2.
+
 4.2 Count and Placement
 -----------------------
 
-About 1% of each level's synthesized cells are spares: 21 groups (273
-cells) in a tile of 28,484 and 15 groups (195 cells) at the top of 20,755.
-The tile's groups stand in a grid of 7 columns and 3 rows over the core.
-The top's groups stand along the spine, one every 23 um of height, and four
-of them beside the AXI4-Lite register file, whose registers change most
-often. They are placed after the scan chains are stitched and before the
-tree, at fixed places, and the detailed placer places the other cells
-round them.
+About 1% of each level's synthesized cells are spares: 21 groups (294
+cells) in a tile of 28,484 and 17 groups (238 cells) at the top of 20,755.
+The tile's groups stand in a grid of 7 columns and 3 rows over the core,
+so that no point lies more than about 20 um from a group. At the top, ten
+groups stand along the spine, one about every 35 um of height, and seven
+beside the AXI4-Lite register file, whose registers change most often, so
+that a change to one 32-bit register finds its gates there. They are
+placed after the scan chains are stitched and before the tree, at fixed
+places, and the detailed placer places the other cells round them.
 
-Each spare and its tie net is ``dont_touch``, so no repair, sizing or
-buffering touches it, and it joins no scan chain. Outputs stay open. The
-spare flop's clock, scan enable, scan input and data are tied low, so it
-never switches and no clock reaches it.
+Each spare gate, inverter and tie cell and each tie net is ``dont_touch``,
+so no repair, sizing or buffering touches it, and it joins no scan chain.
+Outputs stay open. The tree builder stops on a ``dont_touch`` flop
+(ODB-0370), so the spare flop is left free until the tree stands and is
+made ``dont_touch`` after it. Its clock, scan enable, scan input and data
+are tied low, so no clock reaches it and it never switches. The project's
+own scan checks count the spare flops apart, since they are on no chain by
+design, and the scan reorder after the tree keeps every ``dont_touch``
+cell.
 
 A make target at each level lists the spares with their cell and place,
 and reports the tile's starting utilization with and without them. A
 script shows, with no layout change, that release 1.1's 34 gates would
 each find a spare of their function (AND2, or NAND2 with an inverter)
-within reach of their register on release 1.2's top. Reach is 30 um,
+within reach of their register on release 1.2's top, each spare used once.
+Reach is 30 um,
 which adds about 10 ps to a response register's input, against several
 hundred ps of setup slack on ``axi_clk``.
 
@@ -281,7 +319,7 @@ instance power of release 1.0's sign-off run.
    ====================== ====== =========
 
 The logic count includes filler and tap cells, which draw nothing. The
-recovery expects about 0.3 mW from hold buffers and 0.2 to 0.4 mW from the
+recovery expects about 0.26 mW from hold buffers and 0.2 to 0.4 mW from the
 tree at the tile, 0.5 to 0.7 mW in all, against the 0.41 mW that the goal
 asks. Eight tiles then give about 4 mW of the block's 3.1 mW, and the top's
 own hold buffers and balancing buffers add to it. Each saving is reported
@@ -297,7 +335,9 @@ by group and by cause (hold buffers, tree, gating).
    routed tile's hold buffer count before the next.
 3. The tile's views, then the top in the same order, with the tree planned
    against the new tile's clock pin latency.
-4. The margins, then make signoff on both levels.
+4. Flat timing of both levels, which measures the tile's least input delay
+   again. The tile is laid out again if it moved below the budget.
+5. The margins, then make signoff on both levels.
 
 A target that three different, well-founded attempts miss stays listed with
 its best figure and what limits it.
