@@ -41,7 +41,10 @@ TILE_FLOORPLAN := flow/common/tile_floorplan.tcl flow/common/scan_swap.tcl flow/
 TILE_PLACE     := flow/common/scan_stitch.tcl flow/common/post_global_place.tcl \
                   flow/common/flow_checks.tcl flow/common/release_regions.tcl \
                   flow/common/place_repair.tcl
-TILE_CTS       := flow/common/clock_tree_wires.tcl flow/common/post_clock_tree.tcl
+TILE_CTS       := $(addprefix flow/common/,clock_tree_prepare.tcl clock_tree_wires.tcl clock_gate_sizing.tcl \
+                                   post_clock_tree.tcl scan_reorder.tcl)
+TILE_GROUTE    := flow/common/route_repair.tcl
+TILE_ECO       := flow/common/routed_hold.tcl flow/common/eco_round.tcl
 TILE_FINAL     := $(TILE)/final
 
 # Weak cells as in the platform, flops without a rising-edge scan twin, and
@@ -176,7 +179,7 @@ $(TILE)/cts.odb $(TILE)/cts.sdc &: $(STAMPS)/cts-tile
 groute-tile: $(TILE)/groute.odb $(TILE)/timing/groute/summary.txt
 
 $(STAMPS)/groute-tile: $(TILE)/cts.odb FORCE
-	@$(STAMP) $@ $(STAMPS)/cts-tile -- "dont_use $(TILE_DONT_USE)"
+	@$(STAMP) $@ $(STAMPS)/cts-tile $(TILE_GROUTE) -- "dont_use $(TILE_DONT_USE)"
 
 $(TILE)/groute.odb $(TILE)/groute.sdc &: $(STAMPS)/groute-tile
 	cp $(TILE)/cts.odb $(TILE_RESULTS)/4_cts.odb
@@ -199,6 +202,26 @@ $(TILE)/route.odb $(TILE)/route.sdc &: $(STAMPS)/route-tile
 	cp $(TILE_RESULTS)/5_route.sdc $(TILE)/route.sdc
 
 # -----------------------------------------------------------------------------
+# Shadow tile: hold on the routed design
+# -----------------------------------------------------------------------------
+
+# Hold repaired at both corners on extracted wires, with each edited net
+# routed again
+.PHONY: eco-tile
+eco-tile: $(TILE)/eco.odb
+
+$(STAMPS)/eco-tile: $(TILE)/route.odb FORCE
+	@$(STAMP) $@ $(STAMPS)/route-tile $(TILE_ECO) -- "dont_use $(TILE_DONT_USE)"
+
+$(TILE)/eco.odb $(TILE)/eco.sdc &: $(STAMPS)/eco-tile
+	cp $(TILE)/route.odb $(TILE_RESULTS)/5_route.odb
+	cp $(TILE)/route.sdc $(TILE_RESULTS)/5_route.sdc
+	rm -f $(TILE_RESULTS)/5_eco.odb $(TILE_RESULTS)/5_eco.sdc
+	$(ORFS_TILE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/routed_hold.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	cp $(TILE_RESULTS)/5_eco.odb $(TILE)/eco.odb
+	cp $(TILE_RESULTS)/5_eco.sdc $(TILE)/eco.sdc
+
+# -----------------------------------------------------------------------------
 # Shadow tile: final database, DEF and GDS
 # -----------------------------------------------------------------------------
 
@@ -207,14 +230,14 @@ $(TILE)/route.odb $(TILE)/route.sdc &: $(STAMPS)/route-tile
 .PHONY: gds-tile
 gds-tile: $(TILE_FINAL)/shadow_tile.gds $(TILE)/timing/final/summary.txt
 
-$(STAMPS)/gds-tile: $(TILE)/route.odb FORCE
-	@$(STAMP) $@ $(STAMPS)/route-tile
+$(STAMPS)/gds-tile: $(TILE)/eco.odb FORCE
+	@$(STAMP) $@ $(STAMPS)/eco-tile
 
 $(TILE_FINAL)/shadow_tile.odb $(TILE_FINAL)/shadow_tile.def $(TILE_FINAL)/shadow_tile.v \
 $(TILE_FINAL)/shadow_tile.gds &: $(STAMPS)/gds-tile
 	@mkdir -p $(TILE_FINAL)
-	cp $(TILE)/route.odb $(TILE_RESULTS)/5_route.odb
-	cp $(TILE)/route.sdc $(TILE_RESULTS)/5_route.sdc
+	cp $(TILE)/eco.odb $(TILE_RESULTS)/5_route.odb
+	cp $(TILE)/eco.sdc $(TILE_RESULTS)/5_route.sdc
 	$(ORFS_TILE) do-finish
 	$(ORFS_TILE) do-gds
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)/shadow_tile.odb

@@ -63,9 +63,19 @@ set outside [at_mean_arrival clk]
 set input_budget   311
 set output_budget  311
 
+# Every functional input is driven by a flop of the top through its output
+# inverter and the spine wire, which reach the pin at least 27.5 ps after
+# the tile's mean register arrival at FF in flat timing of release 1.0. The
+# tile counts 20 ps of that. The top times the real hold at each pin
+# through the tile's view, which holds the tile's own need there.
+set input_least    20
+set functional     [get_ports {rst_n prim_valid prim_vertex* cfg_write cfg_addr* cfg_wdata* hit_credit*}]
+set scan_inputs    [get_ports {scan_en scan_in*}]
+
 # Reset, primitive, configuration and hit credits
 set_input_delay  {*}$outside -max $input_budget  $inputs
-set_input_delay  {*}$outside -min 0              $inputs
+set_input_delay  {*}$outside -min $input_least   $functional
+set_input_delay  {*}$outside -min 0              $scan_inputs
 
 # Primitive credit, configuration read data and hits
 set_output_delay {*}$outside -max $output_budget $outputs

@@ -61,8 +61,10 @@ set_input_delay  {*}$outside -min 0    $scan_inputs
 set_output_delay {*}$outside -max 4000 $scan_outputs
 set_output_delay {*}$outside -min 0    $scan_outputs
 
-# Functional ports are timed against the tester's clock at the same 4 ns
+# Functional ports are timed against the tester's clock at the same 4 ns.
+# The top's flops drive the inputs on the same tree in shift, so they keep
+# the functional mode's 20 ps at least.
 set_input_delay  {*}$outside -max 4000 $inputs
-set_input_delay  {*}$outside -min 0    $inputs
+set_input_delay  {*}$outside -min 20   $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0    $outputs

@@ -19,10 +19,13 @@ OWN_CHECKS     += flat-timing vt-share-tile vt-share-top start-utilization-tile
 # -----------------------------------------------------------------------------
 
 # Both modes at SS and FF, each in a session of its own, from the netlists
-# and parasitics that sign-off exported at each level. Every session runs,
+# and parasitics that sign-off exported at each level, held to the release's
+# margins of 20 ps of setup and 7 ps of hold. Every session runs,
 # and the target fails at the end if one failed. CHECK_BREAK=spef or clock
 # writes into a folder of its own.
 FLAT           := $(CHECKS)/flat$(filter-out _none,_$(CHECK_BREAK))
+FLAT_SETUP_MIN ?= 20
+FLAT_HOLD_MIN  ?= 7
 
 .PHONY: flat-timing
 flat-timing:
@@ -31,6 +34,7 @@ flat-timing:
 	for mode in func scan_shift; do for corner in SS FF; do \
 	    MODE=$$mode CORNER=$$corner DESIGN_SDC=constraints/atlas_binner.$$mode.sdc \
 	    TILE_LEVEL=$(SIGNOFF_TILE) TOP_LEVEL=$(SIGNOFF_TOP) LINK_WARNINGS="$(PNR_LINK_WARNINGS)" \
+	    SETUP_MIN=$(FLAT_SETUP_MIN) HOLD_MIN=$(FLAT_HOLD_MIN) \
 	    CHECK_BREAK=$(CHECK_BREAK) \
 	    REPORT=$(FLAT)/$${mode}_$${corner}.txt SUMMARY=$(FLAT)/summary.txt \
 	    $(call pnr_script,scripts/flat_timing.tcl,$(FLAT)/$${mode}_$${corner}.log) || status=1; \
@@ -97,3 +101,23 @@ hold-buffers-top:
 	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb REPORT=$(CHECKS)/hold_buffers_top.txt \
 	$(call pnr_script,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_top.log)
 	@cat $(CHECKS)/hold_buffers_top.txt
+
+# Hold buffers of each level by the cause of the worst hold path through
+# each, at FF on extracted wires; a report, not a check
+OWN_REPORTS    += hold-causes-tile hold-causes-top
+HOLD_SKEW_PS   ?= 10
+
+.PHONY: hold-causes-tile hold-causes-top
+hold-causes-tile:
+	@mkdir -p $(CHECKS)/hold_causes
+	DESIGN_ODB=$(TILE_FINAL)/shadow_tile.odb DESIGN_SDC=constraints/shadow_tile.func.sdc CORNER=fast \
+	PATHS=$(CHECKS)/hold_causes/tile_fast.paths \
+	$(call pnr_script,scripts/hold_paths.tcl,$(CHECKS)/hold_causes/tile_fast.log)
+	python3 scripts/hold_causes.py $(CHECKS)/hold_causes/tile_fast.paths $(CHECKS)/hold_causes_tile.txt $(HOLD_SKEW_PS)
+
+hold-causes-top:
+	@mkdir -p $(CHECKS)/hold_causes
+	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb DESIGN_SDC=constraints/atlas_binner.func.sdc CORNER=fast \
+	TILE_VIEWS=$(TILE_VIEWS) PATHS=$(CHECKS)/hold_causes/top_fast.paths \
+	$(call pnr_script,scripts/hold_paths.tcl,$(CHECKS)/hold_causes/top_fast.log)
+	python3 scripts/hold_causes.py $(CHECKS)/hold_causes/top_fast.paths $(CHECKS)/hold_causes_top.txt $(HOLD_SKEW_PS)

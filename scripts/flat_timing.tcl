@@ -3,7 +3,8 @@
 # =============================================================================
 
 # Environment: MODE, CORNER (SS or FF), DESIGN_SDC (the top's SDC of the
-# mode), TILE_LEVEL and TOP_LEVEL (each level's sign-off folder), PLATFORM_DIR,
+# mode), TILE_LEVEL and TOP_LEVEL (each level's sign-off folder), SETUP_MIN
+# and HOLD_MIN (ps), PLATFORM_DIR,
 # LINK_WARNINGS (the ids of the warnings that linking from Liberty alone
 # gives), REPORT, SUMMARY and CHECK_BREAK. CHECK_BREAK=spef leaves out the
 # parasitics of the last tile instance, and clock takes a tenth of each
@@ -159,8 +160,12 @@ set setup     [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
 set hold      [sta::worst_slack -min]
 set hold_tns  [sta::total_negative_slack -min]
-if {$setup < 0} { lappend failures [format "setup %.1f ps" $setup] }
-if {$hold < 0}  { lappend failures [format "hold %.1f ps" $hold] }
+# The release's margins: setup at least SETUP_MIN and hold at least
+# HOLD_MIN (ps), as at each level's own sign-off
+set setup_min $::env(SETUP_MIN)
+set hold_min  $::env(HOLD_MIN)
+if {$setup < $setup_min} { lappend failures [format "setup %.1f ps under %.1f" $setup $setup_min] }
+if {$hold < $hold_min}   { lappend failures [format "hold %.1f ps under %.1f" $hold $hold_min] }
 
 # Worst slack of the endpoints at each level and in each tile instance
 set worst [dict create]

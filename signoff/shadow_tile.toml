@@ -40,19 +40,23 @@ output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
-# Functional ports are held still in scan shift and timed like the scan ports
+# Functional ports are held still in scan shift and timed like the scan
+# ports, with the functional mode's least input delay
 [[timing.port]]
 name      = "*"
 modes     = ["scan_shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [0.020, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
+# Inputs arrive at least 20 ps after the mean register arrival, since the
+# top drives each from a flop through an inverter and the spine wire
+# (Shadow Atlas Binner Specification, section 4.3)
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.311]
+input_ns  = [0.020, 0.311]
 output_ns = [0.0, 0.311]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
@@ -104,3 +108,26 @@ model = ["macros/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
+
+# -----------------------------------------------------------------------------
+# Release 1.2 goals
+# -----------------------------------------------------------------------------
+
+# Margins of the release, and the recovery's power and area against release
+# 1.0's 21.41 mW and 4,749.27 um2 (Shadow Atlas Binner Release 1.2 Recovery
+# Plan, section 1)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.007
+
+[[goal]]
+figure = "power_mw"
+max    = 21.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 4749.27

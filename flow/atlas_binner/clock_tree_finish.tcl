@@ -259,7 +259,7 @@ estimate_parasitics -placement
 # clk against axi_clk
 # -----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] scan_reorder.tcl]
+source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 
 balance_trees placement "Trees as built"
 
@@ -284,12 +284,13 @@ set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
-# Setup and hold at both corners
+# Setup at both corners
 # -----------------------------------------------------------------------------
 
+# Hold is repaired once, on the extracted wires of the routed design
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

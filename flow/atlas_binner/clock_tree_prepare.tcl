@@ -7,6 +7,8 @@
 # balanced against M5's figures.
 set_wire_rc -clock -layer M5
 
+source $::env(PROJECT_ROOT)/flow/common/clock_gate_sizing.tcl
+
 # -----------------------------------------------------------------------------
 # SRAM clock pins
 # -----------------------------------------------------------------------------

@@ -90,13 +90,17 @@ export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW)/place_repair.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# BUFx12 trees on M5's wire figures. Skew is bounded so that the port
+# LVT trees of BUFx12f to BUFx24 on M5's wire figures, whose stages are
+# about a fifth shorter at SS than RVT's, so that the tile pins are reached
+# early enough for the tile's own insertion. Skew is bounded so that the port
 # registers stay near the mean arrival that the port budgets count from,
 # and the tile's clock pins are balanced by the insertion delay of its view.
 # Repair follows in the finishing hook, against the built trees.
+export CLOCK_TREE_VT          = L
+CLOCK_BUFFERS                 = $(foreach size,12f 16f 24,BUFx$(size)_ASAP7_75t_$(CLOCK_TREE_VT))
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree_prepare.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list BUFx12f_ASAP7_75t_R $(PNR_CTS_ARGS)
+                                -buf_list "$(CLOCK_BUFFERS)" -root_buf BUFx24_ASAP7_75t_$(CLOCK_TREE_VT) $(PNR_CTS_ARGS)
 export TREE_KEEP_TCL          = $(PNR_KEEP_TREE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/clock_tree_finish.tcl
@@ -107,16 +111,18 @@ export TOP_SDC_FILE           = $(SDC_FILE)
 export SRAM_CLOCK_LEAD        = 2
 export INPUT_CLOCK_LEAD       = 1
 
-# Hold is repaired with 10 ps in hand at both corners, since hold inside a
-# tile reads a few ps worse in flat timing than through its view.
+# Hold is repaired on the routed design's extracted wires alone, with 10 ps
+# in hand at both corners
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 5
+export ROUTED_SETUP_MARGIN    = 5
 
 # -----------------------------------------------------------------------------
 # Global routing
 # -----------------------------------------------------------------------------
 
 export FASTROUTE_TCL          = $(TOP_FLOW)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_balance.tcl
 

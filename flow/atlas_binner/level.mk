@@ -162,7 +162,8 @@ $(TOP)/timing/final/summary.txt: $(TOP_FINAL)/atlas_binner.odb $(TOP_TIMING)
 # Clock trees and repair at both corners
 # -----------------------------------------------------------------------------
 
-TOP_CTS        := $(addprefix $(TOP_FLOW)/,clock_tree_prepare.tcl clock_tree_finish.tcl clock_balance.tcl scan_reorder.tcl) \
+TOP_CTS        := $(addprefix $(TOP_FLOW)/,clock_tree_prepare.tcl clock_tree_finish.tcl clock_balance.tcl) \
+                  flow/common/scan_reorder.tcl flow/common/clock_gate_sizing.tcl \
                   tools/keep_tree.tcl
 TOP_GROUTE     := $(TOP_FLOW)/route_balance.tcl
 
@@ -217,7 +218,7 @@ $(TOP)/route.odb $(TOP)/route.sdc &: $(STAMPS)/route-top
 
 # The axi_clk chain set again and hold repaired on extracted wires, with
 # each edited net routed again
-TOP_ECO        := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl
+TOP_ECO        := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl flow/common/eco_round.tcl
 
 .PHONY: eco-top
 eco-top: $(TOP)/eco.odb

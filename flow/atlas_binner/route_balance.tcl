@@ -1,5 +1,5 @@
 # =============================================================================
-# route_balance.tcl : tree balance on global routes, then repair again
+# route_balance.tcl : tree balance on global routes, then repair
 # =============================================================================
 
 source [file join [file dirname [info script]] clock_balance.tcl]
@@ -8,9 +8,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 balance_trees global "Trees on global routes"
 
-# The new chain moves the arrivals that hold was repaired against
+# Slew, load and setup on the balanced trees. Hold waits for the extracted
+# wires of the routed design, since global routes read the clk tree about
+# 70 ps slower than extraction at SS.
 global_route -start_incremental
-repair_timing_helper
+repair_design_helper
+repair_timing_helper -setup
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

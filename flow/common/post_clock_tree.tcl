@@ -1,6 +1,8 @@
 # =============================================================================
-# post_clock_tree.tcl : port budgets from the tree, then repair
+# post_clock_tree.tcl : scan order and port budgets, then repair
 # =============================================================================
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # The constraints are read again now that the tree is built, so that every
 # port delay counts from the mean arrival at the registers rather than from
@@ -10,12 +12,13 @@ source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
-# Setup and hold at both corners
+# Setup at both corners
 # -----------------------------------------------------------------------------
 
+# Hold is repaired once, on the extracted wires of the routed design
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,13 +1,14 @@
 # =============================================================================
-# scan_reorder.tcl : top chains reordered by clock leaf after the tree
+# scan_reorder.tcl : scan chains reordered by clock leaf after the tree
 # =============================================================================
 
 # The chains were stitched by location before the tree, so nearly every
 # shift path joined flops on two different leaves, and their skew took
-# about 3,700 hold buffers. Each chain keeps its flops, its tiles and its
-# ends. Only the order of the flops within each run between two fixed ends
-# changes: the flops are grouped by the net on their clock pin, the groups
-# are visited nearest first, and within a group the flops are too.
+# hold buffers (about 3,700 at the top). Each chain keeps its flops, its
+# tiles and its ends. Only the order of the flops within each run between
+# two fixed ends changes: the flops are grouped by the net on their clock
+# pin, the groups are visited nearest first, and within a group the flops
+# are too. Flops on axi_clk stay last in each run.
 set block [ord::get_db_block]
 
 proc plain {name} { return [string map {\\ {}} $name] }
@@ -33,18 +34,23 @@ proc first_input {inst} {
     return "NULL"
 }
 
-proc is_buffer {inst} { return [string match BUF* [[$inst getMaster] getName]] }
+# Setup repair may have put buffers or pairs of inverters on a shift path,
+# and the order below joins each scan input straight to the stage before
+# it, so both count as wire. The search follows them four cells deep and
+# takes only the scan inputs behind an even count of inverters, which
+# leaves out the logic that inverts a flop's output.
+proc is_buffer {inst} { return [regexp {^(BUF|INV)} [[$inst getMaster] getName]] }
 
-# The chain's next scan input behind a net, through buffers: a flop's SI, a
-# tile's scan_in or the scan_out port, each as kind and terminal
+# The chain's next scan input behind a net: a flop's SI, a tile's scan_in
+# or the scan_out port, each as kind and terminal
 proc next_stage {net} {
-    set queue [list $net]
+    set queue [list [list $net 0 0]]
     set found {}
     while {[llength $queue]} {
-        set net   [lindex $queue 0]
+        lassign [lindex $queue 0] net inverted depth
         set queue [lrange $queue 1 end]
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port $bterm] }
+            if {[$bterm getIoType] eq "OUTPUT" && !$inverted} { lappend found [list port $bterm] }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -52,12 +58,15 @@ proc next_stage {net} {
             set master [[$inst getMaster] getName]
             set pin    [[$iterm getMTerm] getName]
             if {[string match SDFH* $master] && $pin eq "SI"} {
-                lappend found [list flop $iterm]
+                if {!$inverted} { lappend found [list flop $iterm] }
             } elseif {$master eq "shadow_tile" && [string match scan_in* $pin]} {
-                lappend found [list tile $iterm]
-            } elseif {[is_buffer $inst]} {
+                if {!$inverted} { lappend found [list tile $iterm] }
+            } elseif {[is_buffer $inst] && $depth < 4} {
                 set output [first_output $inst]
-                if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                set flip   [string match INV* $master]
+                if {[$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] [expr {$inverted ^ $flip}] [expr {$depth + 1}]]
+                }
             }
         }
     }
@@ -155,10 +164,14 @@ proc leaf_order {flops place} {
 # Chains
 # -----------------------------------------------------------------------------
 
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} { incr chains }
+if {!$chains} { utl::error FLW 973 "The design has no scan_in port." }
+
 set moved  0
 set leaves_before 0
 set leaves_after  0
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < $chains} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set net     [$scan_in getNet]
     foreach iterm [$net getITerms] {
@@ -249,12 +262,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # Buffers left without loads
 # -----------------------------------------------------------------------------
 
+# Spare cells, whose outputs stay open, are dont_touch and stay
+
 set removed 0
 set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![is_buffer $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+        if {![is_buffer $inst] || [[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} continue
         set output [first_output $inst]
         set net    [$output getNet]
         if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
@@ -265,5 +280,5 @@ while {$again} {
         set again 1
     }
 }
-utl::report "Scan chains by clock leaf: $moved scan inputs moved, leaf changes $leaves_before before and\
+utl::report "$chains scan chains by clock leaf: $moved scan inputs moved, leaf changes $leaves_before before and\
 $leaves_after after, $removed unloaded buffers removed"

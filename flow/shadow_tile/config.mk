@@ -70,13 +70,36 @@ export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/common/place_repair.
 # in the hook, once the constraints are read again against the built tree.
 # The flow unsets SDC_FILE before this stage, so the hook gets the path
 # under a name of its own.
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/clock_tree_wires.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(call pnr_tree_skew,25)
+# The tree's cells are LVT, whose delay at SS is about a fifth shorter than
+# RVT's, and the clock gates are sized by their registers before it.
+export CLOCK_TREE_VT          = L
+CLOCK_BUFFERS                 = $(foreach size,$(CLOCK_BUFFER_SIZES),BUFx$(size)_ASAP7_75t_$(CLOCK_TREE_VT))
+CLOCK_BUFFER_SIZES           ?= 8 12f 16f 24
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/clock_tree_prepare.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(call pnr_tree_skew,25) \
+                                -buf_list "$(CLOCK_BUFFERS)" -root_buf BUFx24_ASAP7_75t_$(CLOCK_TREE_VT)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_clock_tree.tcl
 export CLOCK_TREE_SDC         = $(SDC_FILE)
 
-# Hold inside a tile reads up to 6 ps worse in flat timing than in the tile
-# alone, so the tile keeps that much at sign-off. The flow repairs hold to
-# 10 ps at both corners, since sign-off read 5.8 ps when the flow aimed at 8.
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+
+# Slew, load and setup are repaired on global routes by the hook, and hold
+# waits for the routed design's extracted wires
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/common/route_repair.tcl
+
+# -----------------------------------------------------------------------------
+# Hold on the routed design
+# -----------------------------------------------------------------------------
+
+# Both corners on extracted wires, in rounds that route each edit. Setup
+# is repaired there too, where the hold buffers and their neighbours' moves
+# leave it under 15 ps. Sign-off read setup about 5 ps better than the
+# flow's extraction, which gives the tile's goal of 20. The earlier stages
+# aim at 0, since an aim of 15 there swapped flops to SLVT and larger sizes
+# for 0.45 mW.
 export HOLD_SLACK_MARGIN      = 10
+export ROUTED_SETUP_MARGIN    = 15
