@@ -121,3 +121,18 @@ hold-causes-top:
 	TILE_VIEWS=$(TILE_VIEWS) PATHS=$(CHECKS)/hold_causes/top_fast.paths \
 	$(call pnr_script,scripts/hold_paths.tcl,$(CHECKS)/hold_causes/top_fast.log)
 	python3 scripts/hold_causes.py $(CHECKS)/hold_causes/top_fast.paths $(CHECKS)/hold_causes_top.txt $(HOLD_SKEW_PS)
+
+# Gcell edges that global routing left over the router's adjusted capacity,
+# grouped by place with the units of their nets; a report, not a check
+OWN_REPORTS    += overflow-tile overflow-top
+
+.PHONY: overflow-tile overflow-top
+overflow-tile:
+	@mkdir -p $(CHECKS)
+	python3 scripts/route_overflow.py $(TILE_WORK)/reports/asap7/shadow_tile/base/congestion_final.rpt \
+	    $(CHECKS)/overflow_tile.txt 10
+
+overflow-top:
+	@mkdir -p $(CHECKS)
+	python3 scripts/route_overflow.py $(TOP)/orfs/reports/asap7/atlas_binner/base/congestion_final.rpt \
+	    $(CHECKS)/overflow_top.txt 10

@@ -26,6 +26,7 @@ balance_trees detailed "Trees on extracted wires"
 # -----------------------------------------------------------------------------
 
 repair_routed_rounds $::env(ROUTED_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) 3
+recover_thresholds $::env(ROUTED_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(THRESHOLD_GUARD)
 
 # -----------------------------------------------------------------------------
 # Fill and save

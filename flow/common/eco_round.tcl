@@ -75,3 +75,69 @@ proc repair_routed_rounds {setup_margin hold_margin rounds} {
         set hold  $next_hold
     }
 }
+
+# -----------------------------------------------------------------------------
+# Power on extracted wires
+# -----------------------------------------------------------------------------
+
+# Repair swaps cells on near paths to LVT and SLVT, which draw more than
+# RVT at the same size, flops most of all. Where every path through such a
+# cell keeps a guard over the setup margin, the cell goes back to RVT of
+# the same footprint, which needs no new wires. The guard falls from eight
+# times GUARD to half of it over five batches. Cells on paths that then
+# fall under the margin go back to their own threshold, and hold, which
+# slower cells can only help, is read again.
+proc slack_through {inst} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $inst] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc recover_thresholds {setup_margin hold_margin guard} {
+    set db [ord::get_db]
+    set total 0
+    set restored 0
+
+    # Largest slack first, so that each batch sees the delay that the ones
+    # before it added
+    foreach step {8 4 2 1 0.5} {
+        set swapped [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst isDoNotTouch]} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt]} continue
+            if {[regexp {^(ICG|TAP|FILL|DECAP)} $base] || [string match clk* [$inst getName]]} continue
+            set plain [$db findMaster ${base}_ASAP7_75t_R]
+            if {$plain eq "NULL"} continue
+            set name [$inst getName]
+            if {[slack_through [get_cells $name]] < $setup_margin + $step * $guard} continue
+            dict set swapped $name $master
+        }
+        dict for {name master} $swapped {
+            [[ord::get_db_block] findInst $name] swapMaster [$db findMaster [regsub {_(L|SL)$} $master _R]]
+        }
+        incr total [dict size $swapped]
+
+        # Paths under the margin take this batch's cells back
+        for {set pass 0} {$pass < 4 && [sta::worst_slack -max] < $setup_margin} {incr pass} {
+            dict for {name master} $swapped {
+                if {[slack_through [get_cells $name]] >= $setup_margin} continue
+                [[ord::get_db_block] findInst $name] swapMaster [$db findMaster $master]
+                dict unset swapped $name
+                incr restored
+            }
+        }
+    }
+    utl::report [format "Threshold recovery: %d cells to RVT, %d of them taken back; setup %.1f ps, hold %.1f ps" \
+        $total $restored [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {[sta::worst_slack -min] < $hold_margin} {
+        eco_round {
+            repair_timing -hold -hold_margin $hold_margin
+        }
+        utl::report [format "After hold repair: setup %.1f ps, hold %.1f ps" \
+            [sta::worst_slack -max] [sta::worst_slack -min]]
+    }
+}

@@ -11,7 +11,7 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 estimate_parasitics -global_routing
 
 report_worst_slack -max -digits 1

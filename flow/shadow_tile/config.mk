@@ -74,7 +74,7 @@ export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/common/place_repair.
 # RVT's, and the clock gates are sized by their registers before it.
 export CLOCK_TREE_VT          = L
 CLOCK_BUFFERS                 = $(foreach size,$(CLOCK_BUFFER_SIZES),BUFx$(size)_ASAP7_75t_$(CLOCK_TREE_VT))
-CLOCK_BUFFER_SIZES           ?= 8 12f 16f 24
+CLOCK_BUFFER_SIZES           ?= 4 6f 8 12f
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/clock_tree_prepare.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(call pnr_tree_skew,25) \
                                 -buf_list "$(CLOCK_BUFFERS)" -root_buf BUFx24_ASAP7_75t_$(CLOCK_TREE_VT)
@@ -97,9 +97,12 @@ export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/common/route_repair.tcl
 
 # Both corners on extracted wires, in rounds that route each edit. Setup
 # is repaired there too, where the hold buffers and their neighbours' moves
-# leave it under 15 ps. Sign-off read setup about 5 ps better than the
-# flow's extraction, which gives the tile's goal of 20. The earlier stages
-# aim at 0, since an aim of 15 there swapped flops to SLVT and larger sizes
-# for 0.45 mW.
+# leave it under the tile's goal of 20 ps. The earlier stages aim at 0,
+# since an aim of 15 there swapped flops to SLVT and larger sizes for
+# 0.45 mW.
 export HOLD_SLACK_MARGIN      = 10
-export ROUTED_SETUP_MARGIN    = 15
+export ROUTED_SETUP_MARGIN    = 20
+
+# Cells whose paths keep 12.5 ps or more over the setup margin go back to
+# RVT, largest slack first
+export THRESHOLD_GUARD        = 25
