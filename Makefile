@@ -405,6 +405,7 @@ endif
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include scripts/drop.mk
+-include scripts/spares.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off of every level

@@ -13,13 +13,16 @@
 # Mean arrival at a clock's register clock pins, late (the slow corner,
 # late derates) or early (the fast corner, early derates). Register clock
 # pins only, so that the tiles' pins, whose trees continue inside, are left
-# out.
+# out, and only those that a clock reaches, so that the spare flops, whose
+# clock pins are tied, are left out too.
 proc mean_arrival {clock edge} {
     set total 0.0
     set count 0
     foreach pin [get_pins -quiet -hierarchical */CLK] {
         if {![get_property $pin is_register_clock]} continue
-        set names [get_property [get_property $pin clocks] full_name]
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} continue
+        set names [get_property $clocks full_name]
         if {[lsearch -exact $names $clock] < 0} continue
         set total [expr {$total + [get_property $pin arrival_${edge}_rise]}]
         incr count

@@ -125,3 +125,17 @@ export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_balance.tcl
 # -----------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL          = $(TOP_FLOW)/upper_metal_rc.tcl
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Tied groups along the spine, one for each 23 um of its height, and a
+# cluster beside the response registers of the register file. Each group
+# offers five AND2 functions (an AND2, or a NAND2 and an inverter), so a
+# change at all 33 response registers needs seven groups there.
+export SPARE_PLACEMENT      = spine
+export SPARE_PITCH          = 23
+export SPARE_NEAR_REGISTERS = u_regs.rdata u_regs.slave_error
+export SPARE_NEAR_GROUPS    = 7
+export SPARE_VT             = R

@@ -91,7 +91,7 @@ foreach clock {clk axi_clk scan_clk} {
     if {![llength [get_clocks -quiet $clock]]} continue
     foreach pin [get_pins -quiet -hierarchical */CLK] {
         set clocks [get_property $pin clocks]
-        if {[lsearch -exact [get_property $clocks full_name] $clock] < 0} continue
+        if {![llength $clocks] || [lsearch -exact [get_property $clocks full_name] $clock] < 0} continue
         set arrival [arrival_of $pin]
         if {$arrival ne ""} { dict lappend groups $clock $arrival }
     }

@@ -9,11 +9,29 @@ set problems {}
 # Constraints
 # -----------------------------------------------------------------------------
 
-# Every endpoint timed, every port with a delay, every register clocked
-set report [with_output_to_variable gaps { check_setup -verbose }]
+# Every endpoint timed, every port with a delay, every register clocked.
+# A spare flop holds its clock pin at its group's tie cell and is no gap,
+# so clock pins are checked here rather than by check_setup.
+set report [with_output_to_variable gaps {
+    check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints \
+        -loops -generated_clocks -clock_gating
+}]
 if {[string trim $gaps] ne ""} {
     puts $gaps
     lappend problems "check_setup reports gaps in the constraints"
+}
+
+proc tied {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    return [expr {[llength $driver] && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]}]
+}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    if {![llength [get_property $pin clocks]] && ![tied $pin]} { lappend unclocked [get_full_name $pin] }
+}
+if {[llength $unclocked]} {
+    puts "Unclocked register pins: [lrange $unclocked 0 9]"
+    lappend problems "[llength $unclocked] register clock pins have no clock"
 }
 
 # Every pattern of every query in each mode's constraints finds something.

@@ -80,3 +80,15 @@ export CLOCK_TREE_SDC         = $(SDC_FILE)
 # alone, so the tile keeps that much at sign-off. The flow repairs hold to
 # 10 ps at both corners, since sign-off read 5.8 ps when the flow aimed at 8.
 export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Tied groups in a grid over the core, fixed after global placement. RVT
+# leaks least and adds nothing to the SLVT share; an ECO may swap a spare's
+# threshold without new routing.
+export SPARE_PLACEMENT     = grid
+export SPARE_COLUMNS       = 7
+export SPARE_ROWS          = 3
+export SPARE_VT            = R
