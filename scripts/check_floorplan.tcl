@@ -177,15 +177,28 @@ verdict [expr {$east >= 0.7}] east_units [format "port-side units centred at %.2
 # Scan chains
 # -----------------------------------------------------------------------------
 
-# Walk each chain from scan_in through SI and QN to scan_out
+# Walk each chain from scan_in through SI and QN to scan_out. Spare flops
+# hold their clock at a tie cell and belong to no chain.
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 set plain   {}
+set spares  0
 set members [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[tied [$inst findITerm CLK]]} { incr spares; continue }
     if {[string match SDFH* [$master getName]]} { dict set members [$inst getName] 0 } else { lappend plain [$inst getName] }
 }
-verdict [expr {![llength $plain]}] scan_flops "[dict size $members] scan flops, [llength $plain] flops without scan"
+verdict [expr {![llength $plain]}] scan_flops \
+    "[dict size $members] scan flops, [llength $plain] flops without scan, $spares spare flops"
 
 # Buffers and inverters of any name, which repair puts on the chain's nets:
 # cells with one signal input and one output

@@ -404,8 +404,12 @@ class Level:
         return self.chains[index]
 
     def registers(self):
+        """Every register but the spare flops, whose clock a tie cell holds."""
+        tied = {net for i in self.module.instances if i.master.startswith("TIE")
+                for pin, net in i.pins.items() if pin in ("H", "L")}
         return [i.name for i in self.module.instances
-                if cell_kind(i.master) in ("scan_flop", "falling_flop", "flop", "latch")]
+                if cell_kind(i.master) in ("scan_flop", "falling_flop", "flop", "latch")
+                and i.pins.get("CLK") not in tied]
 
 
 def describe(link):
