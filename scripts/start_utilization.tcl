@@ -3,9 +3,9 @@
 # =============================================================================
 
 # Environment: DESIGN_ODB (a floorplan), REPORT, and for the utilization
-# SYNTH_NETLIST and START_UTILIZATION (percent); without them only the
-# outline is reported. CHECK_BREAK=outline draws the core a tenth shorter
-# in this session, to see the check fail.
+# SYNTH_NETLIST, START_UTILIZATION (percent) and optionally SPARE_LIST;
+# without them only the outline is reported. CHECK_BREAK=outline draws the
+# core a tenth shorter in this session, to see the check fail.
 read_db $::env(DESIGN_ODB)
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -74,6 +74,26 @@ set start     [expr {100.0 * $area / $core_area}]
 
 lappend lines [format "%-12s start %d cells  %.1f um2  %.2f%% of the core  target %s%% within %.2f" \
     [$block getName] $cells $area $start $target $tolerance]
+
+# Spare cells from a later layout's list, as spare_list.tcl writes it, are
+# reported on top of the synthesized cells and not held to the target
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+    set list [open $::env(SPARE_LIST)]
+    set spares 0
+    set spare_area 0.0
+    foreach line [split [read $list] \n] {
+        if {![regexp {^\d+\s+spare_\S+\s+(\S+)\s} $line -> name]} continue
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} { utl::error FLW 981 "No LEF for the spare cell $name." }
+        incr spares
+        set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    close $list
+    if {!$spares} { utl::error FLW 982 "No spare cell found in $::env(SPARE_LIST)." }
+    lappend lines [format "%-12s with spares %d cells  %.1f um2  %.2f%% of the core  (%d spare and tie cells, %.1f um2)" \
+        [$block getName] [expr {$cells + $spares}] [expr {$area + $spare_area}] \
+        [expr {100.0 * ($area + $spare_area) / $core_area}] $spares $spare_area]
+}
 
 set report [open $::env(REPORT) w]
 puts $report [join $lines \n]
