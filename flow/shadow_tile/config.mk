@@ -106,3 +106,15 @@ export ROUTED_SETUP_MARGIN    = 20
 # Cells whose paths keep 12.5 ps or more over the setup margin go back to
 # RVT, largest slack first
 export THRESHOLD_GUARD        = 25
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Tied groups in a grid over the core, fixed after global placement. RVT
+# leaks least and adds nothing to the SLVT share; an ECO may swap a spare's
+# threshold without new routing.
+export SPARE_PLACEMENT     = grid
+export SPARE_COLUMNS       = 7
+export SPARE_ROWS          = 3
+export SPARE_VT            = R
