@@ -44,7 +44,7 @@ TILE_PLACE     := flow/common/scan_stitch.tcl flow/common/post_global_place.tcl 
 TILE_CTS       := $(addprefix flow/common/,clock_tree_prepare.tcl clock_tree_wires.tcl clock_gate_sizing.tcl \
                                    post_clock_tree.tcl scan_reorder.tcl)
 TILE_GROUTE    := flow/common/route_repair.tcl
-TILE_ECO       := flow/common/routed_hold.tcl flow/common/eco_round.tcl
+TILE_ECO       := flow/common/routed_hold.tcl flow/common/eco_round.tcl $(TILE_SDC)
 TILE_FINAL     := $(TILE)/final
 
 # Weak cells as in the platform, flops without a rising-edge scan twin, and

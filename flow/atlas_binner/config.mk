@@ -90,18 +90,19 @@ export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW)/place_repair.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# RVT trees of BUFx12f on M5's wire figures. The registers of the top wait
-# for the tiles' own insertion, so most of their stages only delay, and a
-# faster LVT tree needed more of them for 0.37 mW more and 9 ps less
-# insertion. Skew is bounded so that the port registers stay near the mean
-# arrival that the port budgets count from, and the tile's clock pins are
-# balanced by the insertion delay of its view. Repair follows in the
-# finishing hook, against the built trees.
-export CLOCK_TREE_VT          = R
-CLOCK_BUFFERS                 = BUFx12f_ASAP7_75t_$(CLOCK_TREE_VT)
+# LVT trees of BUFx12f to BUFx24 on M5's wire figures, whose stages are
+# about a fifth shorter at SS than RVT's. The top's registers wait for the
+# tiles' own insertion, so an LVT tree draws 0.37 mW more than an RVT one,
+# but its narrower skew took 1,693 hold buffers against 2,211. Skew is
+# bounded so that the port registers stay near the mean arrival that the
+# port budgets count from, and the tile's clock pins are balanced by the
+# insertion delay of its view. Repair follows in the finishing hook,
+# against the built trees.
+export CLOCK_TREE_VT          = L
+CLOCK_BUFFERS                 = $(foreach size,12f 16f 24,BUFx$(size)_ASAP7_75t_$(CLOCK_TREE_VT))
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree_prepare.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list "$(CLOCK_BUFFERS)" $(PNR_CTS_ARGS)
+                                -buf_list "$(CLOCK_BUFFERS)" -root_buf BUFx24_ASAP7_75t_$(CLOCK_TREE_VT) $(PNR_CTS_ARGS)
 export TREE_KEEP_TCL          = $(PNR_KEEP_TREE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/clock_tree_finish.tcl
@@ -116,7 +117,13 @@ export INPUT_CLOCK_LEAD       = 1
 # in hand at both corners
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 5
-export ROUTED_SETUP_MARGIN    = 5
+
+# The routed stage keeps 30 ps of setup for the top's goal of 20, and gives
+# the slack above it back to power. Sign-off read the SRAM read paths 6.4 ps
+# worse than the flow, since it derates the macros' typical-only view by
+# 10%. The stage also repairs hold in scan shift.
+export ROUTED_SETUP_MARGIN    = 30
+export SHIFT_SDC_FILE         = $(PROJECT_ROOT)/constraints/atlas_binner.scan_shift.sdc
 export THRESHOLD_GUARD        = 25
 
 # -----------------------------------------------------------------------------

@@ -5,8 +5,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The saved constraints hold the reference register of each port budget as
+# the tree stage found it. They are read again, so that the port paths
+# count from the mean arrival of the routed trees, as sign-off reads them,
+# and scan_en's setup paths stay out of repair as after the tree.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 source $::env(PROJECT_ROOT)/flow/common/eco_round.tcl
@@ -28,6 +36,33 @@ balance_trees detailed "Trees on extracted wires"
 repair_routed_rounds $::env(ROUTED_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) 3
 recover_thresholds $::env(ROUTED_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(THRESHOLD_GUARD)
 
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
+
+# -----------------------------------------------------------------------------
+# Hold in scan shift
+# -----------------------------------------------------------------------------
+
+# Scan shift times both trees as one clock against their joint mean, which
+# puts the AXI4-Lite inputs about 5 ps nearer their hold limit at FF than
+# the functional mode does. The shift constraints take the place of the
+# functional clocks for one more hold round, after the functional ones are
+# saved.
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+set shift_hold [sta::worst_slack -min]
+utl::report [format "Scan shift hold %.1f ps against a margin of %.1f" $shift_hold $::env(HOLD_SLACK_MARGIN)]
+if {$shift_hold < $::env(HOLD_SLACK_MARGIN)} {
+    eco_round {
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    }
+    utl::report [format "Scan shift after repair: setup %.1f ps, hold %.1f ps" \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
 # -----------------------------------------------------------------------------
 # Fill and save
 # -----------------------------------------------------------------------------
@@ -35,9 +70,4 @@ recover_thresholds $::env(ROUTED_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc

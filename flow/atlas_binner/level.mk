@@ -218,7 +218,8 @@ $(TOP)/route.odb $(TOP)/route.sdc &: $(STAMPS)/route-top
 
 # The axi_clk chain set again and hold repaired on extracted wires, with
 # each edited net routed again
-TOP_ECO        := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl flow/common/eco_round.tcl
+TOP_ECO        := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl flow/common/eco_round.tcl \
+                  $(TOP_SDC) constraints/atlas_binner.scan_shift.sdc
 
 .PHONY: eco-top
 eco-top: $(TOP)/eco.odb

@@ -5,8 +5,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The saved constraints hold the reference register of each port budget as
+# the tree stage found it. They are read again, so that the port paths
+# count from the mean arrival of the routed tree, as sign-off reads them.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] eco_round.tcl]
 

@@ -65,13 +65,15 @@ export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/common/place_repair.
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Skew is bounded at 25 ps, so that the port registers lie within sign-off's
-# 30 ps of the mean arrival that the port budgets count from. Repair follows
-# in the hook, once the constraints are read again against the built tree.
-# The flow unsets SDC_FILE before this stage, so the hook gets the path
-# under a name of its own.
+# Skew is bounded at 25 ps, so that the port registers stay near the mean
+# arrival that the port budgets count from, as sign-off asks. Repair
+# follows in the hook, once the constraints are read again against the
+# built tree. The flow unsets SDC_FILE before this stage, so the hook gets
+# the path under a name of its own.
 # The tree's cells are LVT, whose delay at SS is about a fifth shorter than
-# RVT's, and the clock gates are sized by their registers before it.
+# RVT's, and the clock gates are sized by their registers before it. An
+# RVT tree drew more, not less (21.39 against 21.25 mW), since its wider
+# skew took 1,323 hold buffers against 491.
 export CLOCK_TREE_VT          = L
 CLOCK_BUFFERS                 = $(foreach size,$(CLOCK_BUFFER_SIZES),BUFx$(size)_ASAP7_75t_$(CLOCK_TREE_VT))
 CLOCK_BUFFER_SIZES           ?= 4 6f 8 12f
@@ -97,11 +99,13 @@ export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/common/route_repair.tcl
 
 # Both corners on extracted wires, in rounds that route each edit. Setup
 # is repaired there too, where the hold buffers and their neighbours' moves
-# leave it under the tile's goal of 20 ps. The earlier stages aim at 0,
-# since an aim of 15 there swapped flops to SLVT and larger sizes for
+# leave it under 26 ps. The power recovery below brings many paths to that
+# margin, and sign-off then read setup up to 3.3 ps below the flow, so 26
+# keeps the goal of 20 with room. The earlier stages aim
+# at 0, since an aim of 15 there swapped flops to SLVT and larger sizes for
 # 0.45 mW.
 export HOLD_SLACK_MARGIN      = 10
-export ROUTED_SETUP_MARGIN    = 20
+export ROUTED_SETUP_MARGIN    = 26
 
 # Cells whose paths keep 12.5 ps or more over the setup margin go back to
 # RVT, largest slack first
