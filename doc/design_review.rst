@@ -338,7 +338,7 @@ test or run that covers it.
        end uncovered, and six groups within 30 um of the response
        registers offer 30 AND functions for release 1.1's 33.
      - moderate
-     - Nine groups along the spine and seven beside the register file,
+     - Eight groups along the spine and seven beside the register file,
        each with six AND functions (plan, section 4).
      - ``make spare-reach-top`` on release 1.2's top
    * - 31

@@ -257,11 +257,11 @@ AO21) and two OR2.
 -----------------------
 
 About 1% of each level's synthesized cells are spares: 21 groups (294
-cells) in a tile of 28,484 and 16 groups (224 cells) at the top of 20,755.
+cells) in a tile of 28,484 and 15 groups (210 cells) at the top of 20,755.
 The tile's groups stand in a grid of 7 columns and 3 rows over the core,
-so that no point lies more than about 20 um from a group. At the top, nine
-groups stand along the spine, one for each 35 um of its placed height, and
-seven beside the AXI4-Lite register file, whose registers change most often, so
+so that no point lies more than about 20 um from a group. At the top, eight
+groups stand along the spine, one for each 35 um of its placed height away
+from the register file, and seven beside the AXI4-Lite register file, whose registers change most often, so
 that a change to one 32-bit register finds its gates there. They are
 placed after the scan chains are stitched and before the tree, at fixed
 places, and the detailed placer places the other cells round them.

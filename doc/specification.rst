@@ -1040,4 +1040,7 @@ tile and top.
 
 Release 1.0 had no spare cells, so release 1.1's change took 34 new
 two-input gates (33 AND2 and one OR2) from the base layers. Release 1.2
-designs spare cells into its layout.
+designs spare cells into its layout: 21 groups in each tile and 15 at the
+top, each of three AND2, two OR2, two NAND2, two NOR2, two inverters, an
+AO21 and a flop on one tie cell, placed before the tree and kept from
+every repair (Shadow Atlas Binner Release 1.2 Recovery Plan, section 4).

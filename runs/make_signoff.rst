@@ -245,3 +245,58 @@ release 1.1's top on eight after the own checks, in 28 minutes::
 The lock check was not applicable in the clone, which has no locked limits
 beside it, as in continuous integration.
 
+7 Run 6, Release 1.2
+====================
+
+Run 6 is the closing run of release 1.2, at commit ``3310041``, in a fresh
+clone with an empty HOME, with the flows on eight threads and sign-off on
+ten (``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10``). It built
+both levels from the RTL, ran the sign-off command on the tile and the top
+and then the own checks and reports, in 62 minutes. Both levels came out
+OPEN, on the power goals of ``signoff/pending`` alone::
+
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail power_mw: 21.261 (at most 21) [open: ...]
+    SIGNOFF OPEN shadow_tile (not signed off): 25 passed; open: goals; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail shadow_tile: .../signoff/shadow_tile/report.json says OPEN [open: listed at the block's level]
+    OPEN  goals        7 of 8 items passed, 0 s
+            fail power_mw: 244.66 (at most 243) [open: ...]
+    SIGNOFF OPEN atlas_binner (not signed off): 26 passed; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The run wrote both levels' figures into ``runs/signoff.csv``. Table 5
+gives the own checks and reports.
+
+.. table:: Table 5. Own checks of run 6
+
+   ============================ ================================================= =======
+   Check                        Result                                            Verdict
+   ============================ ================================================= =======
+   ``scan-chains-tile``         4 chains of 1,334 flops, 1,590 edges              pass
+   ``scan-chains-top``          16 chains of 3,062 to 3,064 flops, 3,320 edges    pass
+   ``four-state-reset``         RTL, strict on the response outputs               pass
+   ``four-state-reset-netlist`` routed netlists, strict on the response outputs   pass
+   ``flat-timing``              setup +18.7 ps inside the tiles (func SS) under   fail
+                                20 ps; hold +11.0 ps (FF, both modes)
+   ``vt-share-tile``            15.1% of 31,220 cells                             pass
+   ``vt-share-top``             3.2% of 29,597 cells                              pass
+   ``start-utilization-tile``   56.16% of the core, 56.57% with the spares        pass
+   ``instance-ir``              worst sum 0.87% (g_tile[0], VSS), top 1.17%       pass
+   ``spares-tile``              21 groups, 294 cells, all fixed, tied, open       pass
+   ``spares-top``               15 groups, 210 cells, all fixed, tied, open       pass
+   ``spare-reach-top``          34 of 34 gates, 14.1 um at most, 7.2 on average   pass
+   ``hold-buffers-tile``        455 of 31,220 cells, a report                     --
+   ``hold-buffers-top``         2,108 of 29,597 cells, a report                   --
+   ``hold-causes-tile``         by cause, a report                                --
+   ``hold-causes-top``          stopped on a buffer on paths of both clocks       fail
+   ``overflow-tile``            26 edges over by 29 tracks, a report              --
+   ``overflow-top``             10 edges over by 10 tracks, a report              --
+   ============================ ================================================= =======
+
+``hold-causes-top`` stopped because ``report_checks -through`` gave one path
+for each clock through a buffer that sits on paths of both, and the
+script expected one. The script now takes the worst of them, and read
+the run's paths as ``runs/release_1_2_recovery.rst`` (section 7) gives.
+The flat timing miss stands in ``signoff/pending``. The release runs were
+not made, since ``--release`` passes only with nothing open.
+

@@ -7,8 +7,9 @@ Release 1.2 lays out both levels again from the RTL that holds release
 (Shadow Atlas Binner Release 1.2 Recovery Plan). This record gives the
 baseline, each trial layout that decided something, failed ones too, and
 what each showed. The trials were built with ``make gds-tile`` or ``make
-gds-top`` on 3 to 6 threads, and their power was read by ``signoff run
---only power`` on the trial database. Their figures come from the flow's
+gds-top`` on 3 to 8 threads, with their settings in the working copy on
+top of the commits that ``runs/runs.csv`` names, and their power was read
+by ``signoff run --only power`` on the trial database. Their figures come from the flow's
 own stage timing on extracted wires unless sign-off is named.
 
 1 Baseline
@@ -166,9 +167,9 @@ routed tile (trial F, 21.34 mW).
 
 ``flow/common/spare_cells.tcl`` places the groups of the plan (section 4)
 after the chains are stitched and before the tree: 21 groups in a 7 by 3
-grid over the tile (294 cells with their tie cells) and 16 at the top, nine
-along the spine and seven round the response registers of ``axi_regs``
-(224 cells). Each group hangs on its own TIELOx1, is fixed on free row
+grid over the tile (294 cells with their tie cells) and 15 at the top,
+eight along the spine and seven round the response registers of
+``axi_regs`` (210 cells). Each group hangs on its own TIELOx1, is fixed on free row
 sites and is ``dont_touch``, so that no repair, sizing, buffering or scan
 stitch touches it. Three scripts objected and were changed, not the
 spares. The flow's own unclocked-register check, the top's tree balance
@@ -205,5 +206,78 @@ face unit 2's product wires cross. Both were the places of release 1.0's
 13 edges (Shadow Tile Global Routing Overflow, section 3). Detailed
 routing ended with no violation in every trial.
 
+Sign-off's final layouts of make signoff run 6 left 26 edges of the tile
+over by 29 tracks, in the same two places, and 10 of the top over by 10
+tracks, against 210 in release 1.0, along the spine beside the hit merge
+(x 190 to 201 um).
+
 7 Sign-off
 ==========
+
+Make signoff run 6 at commit ``3310041`` (``runs/make_signoff.rst``,
+section 7) gave SIGNOFF OPEN for both levels, open only on the power
+goals of ``signoff/pending``. Table 4 gives release 1.2's figures beside
+the baseline's.
+
+.. table:: Table 4. Baseline and release 1.2 (run 6)
+
+   ============================ ============ ============ ============ ============
+   Figure                       Tile, base   Tile, 1.2    Top, base    Top, 1.2
+   ============================ ============ ============ ============ ============
+   hold buffers                 2,004        455          5,123        2,108
+   clock insertion, SS          281.8 ps     205.7 ps     488.3 ps     386.5 ps
+   clock insertion, FF          158.3 ps     124.1 ps     264.6 ps     245.0 ps
+   clock skew                   17.3 ps      19.1 ps      82.4 ps      70.8 ps
+   clock network power          2.68 mW      2.92 mW      3.75 mW      4.24 mW
+   power, peak workload         21.41 mW     21.26 mW     245.89 mW    244.66 mW
+   cell area                    4,749.27 um2 4,643.66 um2 4,821.69 um2 4,581.11 um2
+   cells, routed                32,459       31,220       32,631       29,597
+   setup slack, SS              +22.0 ps     +22.7 ps     +38.0 ps     +26.6 ps
+   hold slack, FF               +7.4 ps      +10.1 ps     +8.8 ps      +12.7 ps
+   static drop                  0.173%       0.155%       1.68%        1.67%
+   gcell edges over capacity    13           26           --           10
+   ============================ ============ ============ ============ ============
+
+The top's insertion is that of its clk registers. axi_clk's registers,
+which the top's chain holds at clk's mean, read 402.7 ps, which sign-off
+gives as the top's ``clock_latency_ns``. Table 5 gives the hold buffers of
+run 6 by the cause of their worst path at FF (``make hold-causes-tile
+hold-causes-top``).
+
+.. table:: Table 5. Hold buffers of run 6 by cause
+
+   ============================================ ===== =====
+   Path                                         Tile  Top
+   ============================================ ===== =====
+   clk against axi_clk                          0     323
+   from an input port                           158   852
+   from a tile pin                              0     42
+   into an SRAM pin                             0     6
+   scan shift, capture on a later leaf          109   409
+   scan shift, other                            65    106
+   register, capture on a later leaf            123   367
+   register, other                              0     3
+   total                                        455   2,108
+   ============================================ ===== =====
+
+The top's inputs arrive at the mean register arrival with no least
+delay, so each capture register behind a clock gate takes buffers, and
+the buffered paths keep 32 ps on average at FF, since each repair round
+repairs both corners and the smallest buffer adds 12 to 15 ps. The top
+misses its target of 1,900 by 208.
+
+What stays open after three attempts each, with its best figure:
+
+* Tile power, 21.26 mW against 21.0 (trials D, E1 and H, and R with
+  release 1.0's tree), and with it the block's 244.66 mW against 243. The
+  saved hold and repair buffers (0.6 mW) are spent again in the LVT tree
+  and the flops' clock pins.
+* The top's hold buffers, 2,108 against 1,900.
+* Clock skew, 19.1 and 70.8 ps against 17.3 and 57.1 ps.
+* Flat setup inside the tiles, +18.7 ps against the release's 20 ps,
+  where the tile alone reads +22.7 ps. The gap was not traced.
+
+Not run: ``signoff run --release`` on either level, since it passes only
+with nothing open. The trials' power figures rest on sign-off's power
+check of each trial database, and the SRAMs' figures on their
+typical-only views.

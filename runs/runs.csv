@@ -120,3 +120,16 @@ atlas_binner_eco1,func,make_signoff_5,4abfe56,signoff,46.3,0.0,30.4,,0,4760,SS; 
 atlas_binner_eco1,func,make_signoff_5,4abfe56,signoff,256.7,0.0,12.5,,0,4760,FF
 atlas_binner_eco1,func,flat_timing,4abfe56,signoff,22.0,0.0,24.8,,,,SS; both levels flat; make signoff run 5
 atlas_binner_eco1,func,flat_timing,4abfe56,signoff,222.8,0.0,7.4,,,,FF; both levels flat; make signoff run 5
+shadow_tile,func,make_signoff_baseline,02f16fa,signoff,22.0,0.0,7.4,13,0,4749,SS/FF; release 1.0's flow on release 1.2's RTL; SIGNOFF PASS; 2004 hold buffers
+atlas_binner,func,make_signoff_baseline,02f16fa,signoff,38.0,0.0,8.8,,0,4822,SS/FF; release 1.0's flow on release 1.2's RTL; SIGNOFF PASS; 5123 hold buffers; insertion 488.3 ps
+shadow_tile,func,trial_A,fa8d6cb,final,11.3,0.0,11.0,,,,SS/FF flow extraction; hold on extracted wires and chains by leaf; 1350 hold buffers; trial settings on top of the commit; not committed
+shadow_tile,func,trial_B,fa8d6cb,final,30.9,0.0,11.0,,,,LVT tree x4 to x24 and sized gates; inputs 20 ps; 631 hold buffers; insertion 233.5 ps; 21.80 mW; trial settings on top of the commit; not committed
+shadow_tile,func,trial_D,fa8d6cb,final,33.0,0.0,11.0,,,,LVT tree x8 to x24; 614 hold buffers; insertion 227.7 ps; 22.07 mW; trial settings on top of the commit; not committed
+shadow_tile,func,trial_E1,fa8d6cb,final,16.2,0.0,11.2,,,,LVT tree x4 to x12f; no early setup margin; 562 hold buffers; 21.34 mW; trial settings on top of the commit; not committed
+shadow_tile,func,trial_E2,fa8d6cb,final,16.1,0.0,10.0,,,,RVT tree with sized gates; insertion 306.6 ps; 21.89 mW; trial settings on top of the commit; not committed
+shadow_tile,func,trial_H,1fadb9d,final,19.4,0.0,11.2,,,,threshold recovery in batches; setup held at 20 ps; 21.17 mW; sign-off setup +20.1 ps; trial settings on top of the commit; not committed
+shadow_tile,func,trial_R,419f1cf,final,25.6,0.0,11.9,,,,release 1.0's RVT tree with the new repairs; 1323 hold buffers; 21.39 mW; trial settings on top of the commit; not committed
+atlas_binner,func,trial_A,fa8d6cb,final,43.1,0.0,12.9,,,,LVT tree; routed stage on the tree stage's port references; 1693 hold buffers; insertion 421.9 ps; trial settings on top of the commit; not committed
+shadow_tile,func,make_signoff_6,3310041,signoff,22.7,0.0,10.1,26,0,4644,SS/FF; sign-off 1.6d; SIGNOFF OPEN on the power goal (21.26 mW); 455 hold buffers; insertion 205.7 ps
+atlas_binner,func,make_signoff_6,3310041,signoff,26.6,0.0,12.7,10,0,4581,SS/FF; sign-off 1.6d; SIGNOFF OPEN on the power goal (244.66 mW) and the tile's level; 2108 hold buffers; clk insertion 386.5 ps
+atlas_binner,func,flat_timing_6,3310041,signoff,18.7,0.0,11.0,,,,SS/FF; both levels flat; setup inside the tiles under the release's 20 ps

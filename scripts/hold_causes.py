@@ -47,10 +47,12 @@ def read_paths(path):
         body = body.strip()
         if not body:
             raise SystemExit(f"hold_causes: no path through {name}")
+        # One path per path group; a buffer on paths of both clocks takes
+        # the worst of them
         checks = json.loads(body)["checks"]
-        if len(checks) != 1:
-            raise SystemExit(f"hold_causes: {len(checks)} paths through {name}")
-        result[name] = checks[0]
+        if not checks:
+            raise SystemExit(f"hold_causes: no path through {name}")
+        result[name] = min(checks, key=lambda check: check["slack"])
     return result
 
 

@@ -56,3 +56,17 @@ spare-reach-top:
 	REPORT=$(REACH_RUN).txt $(call pnr_script,scripts/spare_reach.tcl,$(REACH_RUN).log) \
 	    || (grep -h "^Planted\|^spare_reach\|gates placed\|FLW-\|^Error" $(REACH_RUN).log; exit 1)
 	@grep -h "gates placed\|^spare_reach" $(REACH_RUN).log
+
+# Pictures of each level's spares among its cells
+.PHONY: image-spares-tile image-spares-top
+image-spares-tile:
+	DESIGN_DEF=$(TILE_FINAL)/shadow_tile.def DESIGN_IMAGE=$(TILE)/spares.png IMAGE_WIDTH=800 \
+	IMAGE_AREA="0 0 188.669 38.166" QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/spare_image.tcl \
+	    > $(TILE)/spares_image.log 2>&1 || (tail -3 $(TILE)/spares_image.log; exit 1)
+	@grep -h "^spare_image" $(TILE)/spares_image.log
+
+image-spares-top:
+	DESIGN_DEF=$(TOP_FINAL)/atlas_binner.def DESIGN_IMAGE=$(TOP)/spares.png TILE_LEF=$(TILE_LEF) IMAGE_WIDTH=240 \
+	IMAGE_AREA="180 0 255 350" QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/spare_image.tcl \
+	    > $(TOP)/spares_image.log 2>&1 || (tail -3 $(TOP)/spares_image.log; exit 1)
+	@grep -h "^spare_image" $(TOP)/spares_image.log
