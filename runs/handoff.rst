@@ -82,3 +82,33 @@ only in the top.
 
 The typical SPEF files are checked for presence only, and the typical
 Liberty views are loaded but not timed.
+
+5 Release 1.2
+=============
+
+``make handoff`` and ``make handoff-check`` ran in the clone of make signoff
+run 6 at commit ``3310041`` after the run, on its layouts, and passed in
+every session. Table 5 gives the slacks that the set read alone.
+
+.. table:: Table 5. Slacks of release 1.2's set loaded alone (ps)
+
+   ============ ========== ====== ======== ======
+   Level        Mode       Corner Setup    Hold
+   ============ ========== ====== ======== ======
+   shadow_tile  func       SS     25.6     4.5
+   shadow_tile  func       FF     352.1    5.0
+   shadow_tile  scan_shift SS     5596.8   30.5
+   shadow_tile  scan_shift FF     5783.4   11.5
+   atlas_binner func       SS     28.9     10.7
+   atlas_binner func       FF     239.4    5.0
+   atlas_binner scan_shift SS     5411.9   31.4
+   atlas_binner scan_shift FF     5676.3   12.7
+   ============ ========== ====== ======== ======
+
+As in release 1.0, the written SDC counts every port from one register,
+and the set's SPEF is the layout tool's, so these are smaller than
+sign-off's (+10.1 ps and +12.7 ps of hold at FF), and all met. The tile's
+functional hold at SS reads 4.5 ps here against +13.2 ps at sign-off, on
+input paths that the one reference register moves. The bad-input runs of
+section 3 were not made again.
+
