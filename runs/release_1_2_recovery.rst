@@ -37,6 +37,7 @@ exactly, since its RTL and flow did not change. Table 1 gives the figures.
    hold slack, FF               +7.4 ps      +8.8 ps
    power, peak workload         21.41 mW     245.89 mW
    clock network power          2.68 mW      3.75 mW
+   gcell edges over capacity    13           279
    ============================ ============ ============
 
 The top's area and hold buffers stand above release 1.0's (4,757.28 um2
@@ -153,7 +154,23 @@ more than RVT at the same size, flops most of all (SDFHx1 1.50 uW in RVT,
    total          21.412  22.067  21.246
    ============== ======= ======= =======
 
-Three changes brought it down. The earlier stages aim at no setup margin,
+Table 3a gives the top's own cells by group, baseline and run 6, from
+sign-off's instance power. The SRAMs' 25.8 mW and the tiles are left out.
+
+.. table:: Table 3a. Top power by group (mW)
+
+   ============== ======= =======
+   Group          base    run 6
+   ============== ======= =======
+   clock buffers  3.296   3.719
+   repair buffers 3.224   3.014
+   registers      4.217   4.213
+   hold buffers   0.605   0.342
+   clock gates    0.206   0.233
+   port buffers   0.178   0.208
+   ============== ======= =======
+
+Three changes brought the tile's power down. The earlier stages aim at no setup margin,
 as in release 1.0. The tree is built from LVT buffers up to BUFx12f. The
 routed stage gives the setup slack above its margin back: every cell in
 LVT or SLVT whose paths all keep a guard over the margin goes to RVT of
@@ -235,7 +252,7 @@ the baseline's.
    setup slack, SS              +22.0 ps     +22.7 ps     +38.0 ps     +26.6 ps
    hold slack, FF               +7.4 ps      +10.1 ps     +8.8 ps      +12.7 ps
    static drop                  0.173%       0.155%       1.68%        1.67%
-   gcell edges over capacity    13           26           --           10
+   gcell edges over capacity    13           26           279          10
    ============================ ============ ============ ============ ============
 
 The top's insertion is that of its clk registers. axi_clk's registers,
