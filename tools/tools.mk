@@ -36,6 +36,13 @@ pnr_script     = $(LAYPNR) -exit -no_init -threads $(TOOL_THREADS) $(1) > $(2) 2
 # Liberty alone, for timing, which flat timing expects
 PNR_LINK_WARNINGS = LPN-0068
 
+# Sign-off's timer takes the inputs of a gate that carry one signal one at
+# a time, where the layout tool has them switch together (4.5 ps more on an
+# OA331 with two joined inputs). The flat check holds its margins on
+# sign-off's reading and reports the other beside it.
+PNR_TIMER_SIGNOFF = set_joint_inputs 0
+PNR_TIMER_JOINED  = set_joint_inputs 1
+
 # The tree builder spends skew on data paths unless a limit bounds it:
 # $(call pnr_tree_skew,PS)
 pnr_tree_skew  = -max_skew $(1)
