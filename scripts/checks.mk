@@ -34,6 +34,7 @@ flat-timing:
 	for mode in func scan_shift; do for corner in SS FF; do \
 	    MODE=$$mode CORNER=$$corner DESIGN_SDC=constraints/atlas_binner.$$mode.sdc \
 	    TILE_LEVEL=$(SIGNOFF_TILE) TOP_LEVEL=$(SIGNOFF_TOP) LINK_WARNINGS="$(PNR_LINK_WARNINGS)" \
+	    TIMER_SIGNOFF="$(PNR_TIMER_SIGNOFF)" TIMER_JOINED="$(PNR_TIMER_JOINED)" \
 	    SETUP_MIN=$(FLAT_SETUP_MIN) HOLD_MIN=$(FLAT_HOLD_MIN) \
 	    CHECK_BREAK=$(CHECK_BREAK) \
 	    REPORT=$(FLAT)/$${mode}_$${corner}.txt SUMMARY=$(FLAT)/summary.txt \

@@ -4,7 +4,9 @@
 
 # Environment: MODE, CORNER (SS or FF), DESIGN_SDC (the top's SDC of the
 # mode), TILE_LEVEL and TOP_LEVEL (each level's sign-off folder), SETUP_MIN
-# and HOLD_MIN (ps), PLATFORM_DIR,
+# and HOLD_MIN (ps), PLATFORM_DIR, TIMER_SIGNOFF and TIMER_JOINED (the
+# commands that have the timer read a gate's joined inputs one at a time, as
+# sign-off does, or switching together),
 # LINK_WARNINGS (the ids of the warnings that linking from Liberty alone
 # gives), REPORT, SUMMARY and CHECK_BREAK. CHECK_BREAK=spef leaves out the
 # parasitics of the last tile instance, and clock takes a tenth of each
@@ -150,6 +152,12 @@ if {$break eq "clock"} {
 # Slack
 # -----------------------------------------------------------------------------
 
+# Joined inputs switching together, for the report alone
+eval $::env(TIMER_JOINED)
+set joined_setup [sta::worst_slack -max]
+set joined_hold  [sta::worst_slack -min]
+eval $::env(TIMER_SIGNOFF)
+
 set failures {}
 with_output_to_variable setup_check { check_setup -unconstrained_endpoints }
 set unconstrained 0
@@ -215,8 +223,8 @@ proc level_worst {levels side} {
 # -----------------------------------------------------------------------------
 
 set summary [open $::env(SUMMARY) a]
-puts $summary [format "%-10s %-2s setup %6.1f tns %5.1f hold %5.1f | tiles %6.1f %5.1f | top %6.1f %5.1f | edge %6.1f %5.1f | unannotated %d unconstrained %d" \
-    $mode $corner $setup $setup_tns $hold \
+puts $summary [format "%-10s %-2s setup %6.1f tns %5.1f hold %5.1f | joined %6.1f %5.1f | tiles %6.1f %5.1f | top %6.1f %5.1f | edge %6.1f %5.1f | unannotated %d unconstrained %d" \
+    $mode $corner $setup $setup_tns $hold $joined_setup $joined_hold \
     [level_worst $tiles max] [level_worst $tiles min] [level_worst top max] [level_worst top min] \
     $crossing(max) $crossing(min) [llength $loaded] $unconstrained]
 close $summary
@@ -226,6 +234,8 @@ puts $report "Flat timing of atlas_binner, mode $mode, corner $corner"
 puts $report "Netlists:   $top_dir/layout/final.v $tile_dir/layout/final.v"
 puts $report "Parasitics: $top_dir/parasitics/$corner.spef, $tile_dir/parasitics/$corner.spef on [llength $annotated] instances"
 puts $report "Constraints: $::env(DESIGN_SDC)"
+puts $report "Joined inputs of a gate read one at a time, as at sign-off. Read switching together:\
+    setup [format %.1f $joined_setup] ps, hold [format %.1f $joined_hold] ps"
 puts $report ""
 puts $report [format "%-20s %9s %9s" endpoints setup hold]
 foreach level [concat top $tiles] {
@@ -259,7 +269,9 @@ foreach level [list top $inside] {
 }
 
 if {[llength $failures]} {
-    puts "flat_timing: $mode $corner failed: [join $failures {, }]"
+    puts [format "flat_timing: %s %s failed: %s (joined inputs: setup %.1f ps, hold %.1f ps)" \
+        $mode $corner [join $failures {, }] $joined_setup $joined_hold]
     exit 1
 }
-puts [format "flat_timing: %s %s passed, setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
+puts [format "flat_timing: %s %s passed, setup %.1f ps, hold %.1f ps (joined inputs %.1f and %.1f)" \
+    $mode $corner $setup $hold $joined_setup $joined_hold]
