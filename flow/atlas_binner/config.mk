@@ -100,9 +100,12 @@ export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW)/place_repair.tcl
 # against the built trees.
 export CLOCK_TREE_VT          = L
 CLOCK_BUFFERS                 = $(foreach size,12f 16f 24,BUFx$(size)_ASAP7_75t_$(CLOCK_TREE_VT))
+# Each clock net's root buffer, which stands after every clock gate too:
+# 204 BUFx24 roots stood behind the top's gates
+CLOCK_ROOT_SIZE              ?= 12f
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree_prepare.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list "$(CLOCK_BUFFERS)" -root_buf BUFx24_ASAP7_75t_$(CLOCK_TREE_VT) $(PNR_CTS_ARGS)
+                                -buf_list "$(CLOCK_BUFFERS)" -root_buf BUFx$(CLOCK_ROOT_SIZE)_ASAP7_75t_$(CLOCK_TREE_VT) $(PNR_CTS_ARGS)
 export TREE_KEEP_TCL          = $(PNR_KEEP_TREE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/clock_tree_finish.tcl
@@ -124,7 +127,14 @@ export SETUP_SLACK_MARGIN     = 5
 # 10%. The stage also repairs hold in scan shift.
 export ROUTED_SETUP_MARGIN    = 30
 export SHIFT_SDC_FILE         = $(PROJECT_ROOT)/constraints/atlas_binner.scan_shift.sdc
+# Threshold recovery keeps 50 ps of setup and stops 12.5 ps above that.
+# Sign-off's extraction gives long M7 wires over the SRAM column up to a
+# third more capacitance than the flow's, so it read paths through them
+# 15 to 25 ps worse. With recovery down to 30 ps, an input path into
+# u_input read +5.9 ps at sign-off.
+export RECOVERY_SETUP_MARGIN  = 50
 export THRESHOLD_GUARD        = 25
+export THRESHOLD_STEPS        = 8 4 2 1 0.5
 
 # -----------------------------------------------------------------------------
 # Global routing

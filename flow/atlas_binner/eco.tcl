@@ -34,7 +34,7 @@ balance_trees detailed "Trees on extracted wires"
 # -----------------------------------------------------------------------------
 
 repair_routed_rounds $::env(ROUTED_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) 3
-recover_thresholds $::env(ROUTED_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(THRESHOLD_GUARD)
+recover_thresholds $::env(RECOVERY_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(THRESHOLD_GUARD) $::env(THRESHOLD_STEPS)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

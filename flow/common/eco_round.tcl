@@ -82,11 +82,13 @@ proc repair_routed_rounds {setup_margin hold_margin rounds} {
 
 # Repair swaps cells on near paths to LVT and SLVT, which draw more than
 # RVT at the same size, flops most of all. Where every path through such a
-# cell keeps a guard over the setup margin, the cell goes back to RVT of
-# the same footprint, which needs no new wires. The guard falls from eight
-# times GUARD to half of it over five batches. Cells on paths that then
-# fall under the margin go back to their own threshold, and hold, which
-# slower cells can only help, is read again.
+# cell keeps a guard over the setup margin, the cell goes to a slower
+# threshold of the same footprint, which needs no new wires: first LVT and
+# SLVT cells to RVT, then the SLVT cells that stay to LVT, whose delay
+# differs less. The guard falls over the batches, from eight times GUARD
+# to the last of THRESHOLD_STEPS. Cells on paths that then fall under the margin go back
+# to their own threshold, and hold, which slower cells can only help, is
+# read again.
 proc slack_through {inst} {
     set worst 1e9
     foreach pin [get_pins -quiet -of_objects $inst] {
@@ -96,43 +98,53 @@ proc slack_through {inst} {
     return $worst
 }
 
-proc recover_thresholds {setup_margin hold_margin guard} {
+proc threshold_batches {from to setup_margin guard steps} {
     set db [ord::get_db]
     set total 0
     set restored 0
 
     # Largest slack first, so that each batch sees the delay that the ones
     # before it added
-    foreach step {8 4 2 1 0.5} {
+    foreach step $steps {
         set swapped [dict create]
         foreach inst [[ord::get_db_block] getInsts] {
             if {[$inst isDoNotTouch]} continue
             set master [[$inst getMaster] getName]
-            if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt]} continue
+            if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $master -> base vt] || $vt ni $from} continue
             if {[regexp {^(ICG|TAP|FILL|DECAP)} $base] || [string match clk* [$inst getName]]} continue
-            set plain [$db findMaster ${base}_ASAP7_75t_R]
-            if {$plain eq "NULL"} continue
+            if {[$db findMaster ${base}_ASAP7_75t_$to] eq "NULL"} continue
             set name [$inst getName]
             if {[slack_through [get_cells $name]] < $setup_margin + $step * $guard} continue
             dict set swapped $name $master
         }
         dict for {name master} $swapped {
-            [[ord::get_db_block] findInst $name] swapMaster [$db findMaster [regsub {_(L|SL)$} $master _R]]
+            [[ord::get_db_block] findInst $name] swapMaster [$db findMaster [regsub {_[A-Z]+$} $master _$to]]
         }
         incr total [dict size $swapped]
 
-        # Paths under the margin take this batch's cells back
-        for {set pass 0} {$pass < 4 && [sta::worst_slack -max] < $setup_margin} {incr pass} {
+        # Paths under the margin take this batch's cells back, until none
+        # of them is left on such a path
+        for {set pass 0} {$pass < 10 && [sta::worst_slack -max] < $setup_margin} {incr pass} {
+            set back 0
             dict for {name master} $swapped {
                 if {[slack_through [get_cells $name]] >= $setup_margin} continue
                 [[ord::get_db_block] findInst $name] swapMaster [$db findMaster $master]
                 dict unset swapped $name
-                incr restored
+                incr back
             }
+            incr restored $back
+            if {!$back} break
         }
     }
-    utl::report [format "Threshold recovery: %d cells to RVT, %d of them taken back; setup %.1f ps, hold %.1f ps" \
-        $total $restored [sta::worst_slack -max] [sta::worst_slack -min]]
+    utl::report [format "Threshold recovery %s to %s: %d cells swapped, %d of them taken back; setup %.1f ps" \
+        [join $from /] $to $total $restored [sta::worst_slack -max]]
+}
+
+proc recover_thresholds {setup_margin hold_margin guard steps} {
+    threshold_batches {L SL} R $setup_margin $guard $steps
+    threshold_batches {SL} L $setup_margin $guard [lmap step $steps { expr {$step <= 2 ? $step : [continue]} }]
+    utl::report [format "After threshold recovery: setup %.1f ps, hold %.1f ps" \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
     if {[sta::worst_slack -min] < $hold_margin} {
         eco_round {
             repair_timing -hold -hold_margin $hold_margin

@@ -19,7 +19,7 @@ source [file join [file dirname [info script]] eco_round.tcl]
 remove_fillers
 extract
 repair_routed_rounds $::env(ROUTED_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) 3
-recover_thresholds $::env(ROUTED_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(THRESHOLD_GUARD)
+recover_thresholds $::env(ROUTED_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(THRESHOLD_GUARD) $::env(THRESHOLD_STEPS)
 
 # -----------------------------------------------------------------------------
 # Fill and save

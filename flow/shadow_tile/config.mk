@@ -77,9 +77,13 @@ export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/common/place_repair.
 export CLOCK_TREE_VT          = L
 CLOCK_BUFFERS                 = $(foreach size,$(CLOCK_BUFFER_SIZES),BUFx$(size)_ASAP7_75t_$(CLOCK_TREE_VT))
 CLOCK_BUFFER_SIZES           ?= 4 6f 8 12f
+# Each clock net's root buffer, which stands after every clock gate too.
+# BUFx24 roots drew 0.64 mW in 49 places, and their input load is most of
+# what the gates themselves draw.
+CLOCK_ROOT_SIZE              ?= 12f
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/clock_tree_prepare.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(call pnr_tree_skew,25) \
-                                -buf_list "$(CLOCK_BUFFERS)" -root_buf BUFx24_ASAP7_75t_$(CLOCK_TREE_VT)
+                                -buf_list "$(CLOCK_BUFFERS)" -root_buf BUFx$(CLOCK_ROOT_SIZE)_ASAP7_75t_$(CLOCK_TREE_VT)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_clock_tree.tcl
 export CLOCK_TREE_SDC         = $(SDC_FILE)
@@ -107,9 +111,11 @@ export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/common/route_repair.tcl
 export HOLD_SLACK_MARGIN      = 10
 export ROUTED_SETUP_MARGIN    = 26
 
-# Cells whose paths keep 12.5 ps or more over the setup margin go back to
-# RVT, largest slack first
+# Cells whose paths keep 3 ps or more over the setup margin go to a slower
+# threshold, largest slack first. Sign-off read the tile's endpoints no
+# more than 3.3 ps better than the flow's extraction.
 export THRESHOLD_GUARD        = 25
+export THRESHOLD_STEPS        = 8 4 2 1 0.5 0.25 0.125
 
 # -----------------------------------------------------------------------------
 # Spare cells
