@@ -195,6 +195,10 @@ is 281.8 ps at SS over six to eight stages, all in RVT. The plan:
 * The skew bound of 25 ps stays, so that the port registers stay near the
   mean arrival, as sign-off asks (5% of the period or 30 ps on ASAP7).
 
+As built, every clock net's root buffer, the one behind each clock gate
+too, is a BUFx12f in place of a BUFx24, since the BUFx24's input load
+made up most of what the gates drew (Release 1.2 Recovery, section 8).
+
 3.2 Top
 -------
 
@@ -208,7 +212,8 @@ is the tile pin's arrival plus the tile's insertion. The plan:
   well, and removes balancing buffers in front of the top's registers,
   which saves clock power.
 * The tree's list holds BUFx12f, BUFx16f and BUFx24 in LVT, with BUFx24 at
-  the root, so that the eight pins are reached in at most three stages.
+  the root, so that the eight pins are reached in at most three stages. As
+  built, the roots are BUFx12f, as in the tile.
   With the tile at 250 ps, the pins must be reached within 150 ps at SS for
   400 ps at the top, against 191.1 ps in release 1.0, so the top's target
   rests on the tile's insertion coming in under 250 ps.

@@ -112,3 +112,32 @@ functional hold at SS reads 4.5 ps here against +13.2 ps at sign-off, on
 input paths that the one reference register moves. The bad-input runs of
 section 3 were not made again.
 
+
+6 Release 1.2, Run 7
+====================
+
+``make handoff`` and ``make handoff-check`` ran in the clone of make signoff
+run 7 at commit ``84bedf7`` after the run and its release runs, on its
+layouts, and passed in every session. Table 6 gives the slacks that the set
+read alone.
+
+.. table:: Table 6. Slacks of release 1.2's set loaded alone, run 7 (ps)
+
+   ============ ========== ====== ======== ======
+   Level        Mode       Corner Setup    Hold
+   ============ ========== ====== ======== ======
+   shadow_tile  func       SS     25.7     7.6
+   shadow_tile  func       FF     334.4    6.7
+   shadow_tile  scan_shift SS     5598.0   28.1
+   shadow_tile  scan_shift FF     5785.6   11.3
+   atlas_binner func       SS     47.4     16.8
+   atlas_binner func       FF     262.7    6.7
+   atlas_binner scan_shift SS     5461.4   33.0
+   atlas_binner scan_shift FF     5704.2   13.0
+   ============ ========== ====== ======== ======
+
+As in section 5, the written SDC counts every port from one register and
+the SPEF is the layout tool's, so the set reads hold at FF 4 to 6 ps under
+sign-off's +10.9 and +12.7 ps, on input paths. Both GDS files held their
+top cell at the LEF's size, the top with its eight tiles placed. The
+bad-input runs of section 3 were not made again.

@@ -24,6 +24,9 @@ HOME, on eight threads. Table 1 gives the runs and their wall times.
    4     984d5dd ``signoff SIGNOFF_ARGS=--record``         PASS, 26 checks       PASS, 28 checks      105 min
    5     4abfe56 ``signoff SIGNOFF_ARGS=--record``         PASS, 26 checks       PASS, 28 checks;     87 min
                                                                                  release 1.1 PASS, 29
+   6     3310041 ``signoff SIGNOFF_ARGS=--record``         OPEN, 25 passed,      OPEN, 26 passed,     62 min
+                                                           ``goals`` open        levels, goals open
+   7     84bedf7 ``signoff SIGNOFF_ARGS=--record``         PASS, 26 checks       PASS, 28 checks      71 min
    ===== ======= ========================================= ===================== ==================== =======
 
 In run 2 the tile reached GDS after one minute and its sign-off ended after
@@ -300,3 +303,63 @@ the run's paths as ``runs/release_1_2_recovery.rst`` (section 7) gives.
 The flat timing miss stands in ``signoff/pending``. The release runs were
 not made, since ``--release`` passes only with nothing open.
 
+
+8 Run 7, Release 1.2
+====================
+
+Run 7 is the closing run of release 1.2, at commit ``84bedf7``, in a fresh
+clone with an empty HOME, with the flows on eight threads and sign-off on
+ten (``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10``). It built
+both levels from the RTL, ran the sign-off command on the tile and the top
+and then the own checks and reports, in 71 minutes. Both levels passed::
+
+    SIGNOFF PASS shadow_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS atlas_binner: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The goals read 20.867 mW for the tile and 241.40 mW for the block, setup
++24.3 and +33.3 ps at SS, hold +10.9 and +12.7 ps at FF, and cell area
+4,655.89 and 4,536.93 um2. The run wrote both levels' figures into
+``runs/signoff.csv``. Table 6 gives the own checks and reports.
+
+.. table:: Table 6. Own checks of run 7
+
+   ============================ ================================================= =======
+   Check                        Result                                            Verdict
+   ============================ ================================================= =======
+   ``scan-chains-tile``         4 chains of 1,334 flops, 1,590 edges              pass
+   ``scan-chains-top``          16 chains of 3,062 to 3,064 flops, 3,320 edges    pass
+   ``four-state-reset``         RTL, strict on the response outputs               pass
+   ``four-state-reset-netlist`` routed netlists, strict on the response outputs   pass
+   ``flat-timing``              setup +24.4 ps (func SS; +23.4 ps with joined     pass
+                                inputs switching together); hold +10.9 ps (FF,
+                                both modes)
+   ``vt-share-tile``            6.9% of 31,212 cells                              pass
+   ``vt-share-top``             2.0% of 29,215 cells                              pass
+   ``start-utilization-tile``   56.16% of the core, 56.57% with the spares        pass
+   ``instance-ir``              worst sum 0.86% (g_tile[0], VSS), top 0.92%       pass
+   ``spares-tile``              21 groups, 294 cells, all fixed, tied, open       pass
+   ``spares-top``               15 groups, 210 cells, all fixed, tied, open       pass
+   ``spare-reach-top``          34 of 34 gates, 16.5 um at most, 9.2 on average   pass
+   ``hold-buffers-tile``        636 of 31,212 cells, a report                     --
+   ``hold-buffers-top``         1,723 of 29,215 cells, a report                   --
+   ``hold-causes-tile``         by cause, a report                                --
+   ``hold-causes-top``          by cause, a report                                --
+   ``overflow-tile``            25 edges over by 29 tracks, a report              --
+   ``overflow-top``             50 edges over by 52 tracks, a report              --
+   ============================ ================================================= =======
+
+After the run, ``signoff run --release`` on each level, in the run's clone
+with folders of their own, gave::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS shadow_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS atlas_binner: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+A first ``make handoff`` in the clone started at the same moment as a make
+of the layout pictures there. Both rewrote the tile's synthesis stamp at
+once, which garbled it, so the hand-off synthesized the tile again and then
+stopped when the two flow steps met. The netlist came out equal to the
+run's byte for byte, and the final layouts were not touched. ``make
+handoff`` and ``make handoff-check`` were run again alone after the release
+runs and passed (``runs/handoff.rst``, section 6).

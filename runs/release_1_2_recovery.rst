@@ -298,3 +298,147 @@ Not run: ``signoff run --release`` on either level, since it passes only
 with nothing open. The trials' power figures rest on sign-off's power
 check of each trial database, and the SRAMs' figures on their
 typical-only views.
+
+8 Second Recovery
+=================
+
+Run 6 left the power goals and the flat setup margin open. The trials of
+this section were built with ``make gds-tile`` and ``make gds-top`` on 5
+to 8 threads, with their settings on top of commit 1ea2c9e, and judged by
+``signoff run --only power,timing`` on each trial, whose figures below are
+sign-off's.
+
+8.1 Flat setup
+--------------
+
+The 4 ps between flat timing (+18.7 ps) and the tile's own sign-off
+(+22.7 ps) do not come from the hierarchy. The router's timer, with the
+tile alone on sign-off's own SS parasitics, reads the same path at
++18.7 ps. That timer lets inputs of a gate that carry one signal switch
+together, and sign-off times them one at a time. On the worst path, an
+OA331x1 in ``g_face_unit[0]`` with two joined inputs reads 48.9 ps against
+sign-off's 44.4 ps, from the same slew and load:
+
+::
+
+    OA331x1_ASAP7_75t_L  A1 v -> Y v  table 44.4 ps
+    Inputs that switch together: delay 4.4642, slew 2.7193
+
+With joined inputs read one at a time, the tile alone reads +22.77 ps and
+run 6's flat timing +22.8 ps. ``make flat-timing`` now holds its margins
+on that reading and reports the joined reading beside it.
+
+8.2 Tile power
+--------------
+
+Table 6 gives the tile's trials. The largest saving sat in the clock
+tree's root buffers. The tree builder puts its root buffer at the head of
+every clock net, that behind each clock gate too, and run 6's 49 BUFx24
+roots drew 0.64 mW, mostly in their own input load, which the gates drive.
+Swapped in place on run 6's routed tile, BUFx16f roots read 0.11 mW less
+and BUFx12f roots 0.16 mW less. The threshold recovery now goes on in
+smaller batches, down to 3 ps over the margin, and takes the SLVT cells
+that stay to LVT, whose delay differs less. On run 6's tile alone that
+gave back 0.14 mW, with sign-off's setup still at +23.1 ps.
+
+.. table:: Table 6. Tile trials of the second recovery (sign-off)
+
+   ===== ========================================= ====== ======== ======= =======
+   Trial Change                                    Hold   Setup SS Hold FF Power
+                                                   bufs   (ps)     (ps)    (mW)
+   ===== ========================================= ====== ======== ======= =======
+   run 6 release 1.2, run 6                        455    +22.7    +10.1   21.26
+   S1    roots BUFx8, finer recovery, SLVT to LVT  972    +25.7    +11.5   21.11
+   S2    roots BUFx12f, otherwise as S1            636    +24.3    +10.9   20.87
+   S3    S2 with the skew bound at 15 ps           703    +23.2    +10.3   21.18
+   ===== ========================================= ====== ======== ======= =======
+
+BUFx8 roots spread the arrivals behind the gates (hold at 36.9 ps under
+zero before repair) and took twice the hold buffers. S2 was kept: 20.87 mW,
+clock power 2.67 mW (2.92 in run 6), insertion 200.7 ps at SS and skew
+19.5 ps. A tighter skew bound (S3) drew more and was not kept, so the
+tile's skew stays over release 1.0's 17.3 ps.
+
+8.3 Top
+-------
+
+The top took the same root buffer. With recovery down to its 30 ps
+margin (S4), sign-off read an input path into ``u_input`` at +5.9 ps,
+which the flow read at +25.1 ps. Its cells had gone to RVT (OR4x1, 59.9 ps
+against 34.7 ps in SLVT in run 6). Sign-off's extraction gives the path's
+long M7 wires over the SRAM column more capacitance than the flow's
+(12.43 against 9.34 fF on ``u_input._1270_``, 13.33 against 9.90 fF on
+``net2959``). Over the top's nets as a whole the flow reads 5% more
+capacitance, and 17 nets read 15% or more less, all of them vertical M7
+runs between x 202 and 235 um. The top's recovery therefore keeps 50 ps
+(S6).
+
+.. table:: Table 7. Top trials of the second recovery (sign-off)
+
+   ===== ========================================= ====== ======== ======= ========= =======
+   Trial Change                                    Hold   Setup SS Hold FF Top's own Skew
+                                                   bufs   (ps)     (ps)    (mW)      (ps)
+   ===== ========================================= ====== ======== ======= ========= =======
+   run 6 release 1.2, run 6                        2,108  +26.6    +12.7   74.58     70.8
+   S4    S2's tile, roots BUFx12f, recovery to 30  1,723  +5.9     +13.0   74.45     56.6
+   S5    S4, input capture clocks two levels up    1,482  +20.5    +12.6   74.43     103.0
+   S6    S4, recovery kept at 50 ps                1,723  +33.3    +12.7   74.47     56.6
+   ===== ========================================= ====== ======== ======= ========= =======
+
+S5 failed sign-off's port skew (61.4 ps against 44.4 ps, 239 of 706 port
+registers over), so the input capture clocks stay one level up. Recovery
+in the coarse batches of run 6 left S4's path as it was. With S6's top and
+S2's tile, the block draws 74.47 + 8 x 20.87 = 241.4 mW, and flat timing
+reads setup +24.4 ps (joined +23.4 ps) and hold +10.9 ps.
+
+8.4 Run 7
+---------
+
+Make signoff run 7 at commit ``84bedf7`` (``runs/make_signoff.rst``,
+section 8) built S2's tile and S6's top again from the RTL with the same
+figures and gave SIGNOFF PASS at both levels. Table 8 sets it beside run 6.
+
+.. table:: Table 8. Release 1.2, run 6 and run 7
+
+   ============================ ============ ============ ============ ============
+   Figure                       Tile, run 6  Tile, run 7  Top, run 6   Top, run 7
+   ============================ ============ ============ ============ ============
+   hold buffers                 455          636          2,108        1,723
+   clock insertion, SS          205.7 ps     200.7 ps     386.5 ps     360.3 ps
+   clock insertion, FF          124.1 ps     120.3 ps     245.0 ps     223.4 ps
+   clock skew                   19.1 ps      19.5 ps      70.8 ps      56.6 ps
+   clock network power          2.92 mW      2.67 mW      4.24 mW      4.27 mW
+   power, peak workload         21.26 mW     20.87 mW     244.66 mW    241.40 mW
+   cell area                    4,643.66 um2 4,655.89 um2 4,581.11 um2 4,536.93 um2
+   cells, routed                31,220       31,212       29,597       29,215
+   setup slack, SS              +22.7 ps     +24.3 ps     +26.6 ps     +33.3 ps
+   hold slack, FF               +10.1 ps     +10.9 ps     +12.7 ps     +12.7 ps
+   static drop                  0.155%       0.144%       1.67%        1.64%
+   gcell edges over capacity    26           25           10           50
+   ============================ ============ ============ ============ ============
+
+Insertion is sign-off's clock arrival of clk at each corner. Table 9
+gives run 7's hold buffers by the cause of their worst path at FF.
+
+.. table:: Table 9. Hold buffers of run 7 by cause
+
+   ============================================ ===== =====
+   Path                                         Tile  Top
+   ============================================ ===== =====
+   clk against axi_clk                          0     203
+   from an input port                           361   876
+   from a tile pin                              0     1
+   scan shift, capture on a later leaf          107   356
+   scan shift, other                            56    100
+   register, capture on a later leaf            112   187
+   total                                        636   1,723
+   ============================================ ===== =====
+
+The tile's BUFx12f roots behind its clock gates reach the registers a few
+ps apart from the free branches, which the repairs meet with 181 more hold
+buffers than in run 6, mostly on input paths, at 0.04 mW in all. The top's
+50 edges over capacity, against run 6's 10, lie between x 190 and 211 um
+and y 197 and 202 um, where the spine's repair and port buffers meet
+``u_input`` and the first hit merge lane. Detailed routing ended clean.
+The tile's skew stays over release 1.0's 17.3 ps after the LVT tree of
+run 6, this tree and a tighter bound (S3).

@@ -133,3 +133,13 @@ atlas_binner,func,trial_A,fa8d6cb,final,43.1,0.0,12.9,,,,LVT tree; routed stage 
 shadow_tile,func,make_signoff_6,3310041,signoff,22.7,0.0,10.1,26,0,4644,SS/FF; sign-off 1.6d; SIGNOFF OPEN on the power goal (21.26 mW); 455 hold buffers; insertion 205.7 ps
 atlas_binner,func,make_signoff_6,3310041,signoff,26.6,0.0,12.7,10,0,4581,SS/FF; sign-off 1.6d; SIGNOFF OPEN on the power goal (244.66 mW) and the tile's level; 2108 hold buffers; clk insertion 386.5 ps
 atlas_binner,func,flat_timing_6,3310041,signoff,18.7,0.0,11.0,,,,SS/FF; both levels flat; setup inside the tiles under the release's 20 ps
+atlas_binner,func,flat_timing_6b,3310041,signoff,22.8,0.0,11.0,,,,run 6's exports read again with joined gate inputs one at a time as at sign-off (joined +18.7 ps); own check of 8d66862
+shadow_tile,func,trial_S1,1ea2c9e,signoff,25.7,0.0,11.5,,,,clock roots BUFx8; finer threshold batches and SLVT to LVT; 972 hold buffers; 21.11 mW; trial settings on top of the commit; not committed
+shadow_tile,func,trial_S2,1ea2c9e,signoff,24.3,0.0,10.9,,,,clock roots BUFx12f; finer threshold batches and SLVT to LVT; 636 hold buffers; 20.87 mW; insertion 200.7 ps; skew 19.5 ps; trial settings on top of the commit; committed as 84bedf7
+shadow_tile,func,trial_S3,1ea2c9e,signoff,23.2,0.0,10.3,,,,S2 with the tree's skew bound at 15 ps; 703 hold buffers; 21.18 mW; trial settings on top of the commit; not committed
+atlas_binner,func,trial_S4,1ea2c9e,signoff,5.9,0.0,13.0,,,,S2's tile; clock roots BUFx12f; threshold recovery to 30 ps; 1723 hold buffers; input path into u_input at +5.9 ps; trial settings on top of the commit; not committed
+atlas_binner,func,trial_S5,1ea2c9e,signoff,20.5,0.0,12.6,,,,S4 with input capture clocks two levels up; 1482 hold buffers; port skew 61.4 ps over 44.4; trial settings on top of the commit; not committed
+atlas_binner,func,trial_S6,1ea2c9e,signoff,33.3,0.0,12.7,,,,S4 with threshold recovery kept at 50 ps; 1723 hold buffers; top's own 74.47 mW; skew 56.6 ps; clock latency 370.3 ps; trial settings on top of the commit; committed as 84bedf7
+shadow_tile,func,make_signoff_7,84bedf7,signoff,24.3,0.0,10.9,25,0,4656,SS/FF; sign-off 1.6d; SIGNOFF PASS; 20.87 mW; 636 hold buffers; insertion 200.7 ps; skew 19.5 ps
+atlas_binner,func,make_signoff_7,84bedf7,signoff,33.3,0.0,12.7,50,0,4537,SS/FF; sign-off 1.6d; SIGNOFF PASS; block 241.40 mW; 1723 hold buffers; clk insertion 360.3 ps; skew 56.6 ps
+atlas_binner,func,flat_timing_7,84bedf7,signoff,24.4,0.0,10.9,,,,SS/FF; both levels flat; joined gate inputs read one at a time as at sign-off (joined +23.4 ps)

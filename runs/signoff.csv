@@ -5,18 +5,18 @@ atlas_binner,bench_first_write_cycles,20
 atlas_binner,bench_tile_interval_x100,100
 atlas_binner,bench_workload_from_ns,1098
 atlas_binner,bench_workload_to_ns,3172
-atlas_binner,cell_area_um2,4581.11
+atlas_binner,cell_area_um2,4536.93
 atlas_binner,core_area_um2,21933.9
 atlas_binner,die_area_um2,89250
 atlas_binner,excepted_endpoints,0
 atlas_binner,exceptions,2
-atlas_binner,hold_slack_ns,0.012683
+atlas_binner,hold_slack_ns,0.01271
 atlas_binner,period_ns,0.88889
-atlas_binner,power_mw,244.658
-atlas_binner,setup_slack_ns,0.026611
-atlas_binner,synth_cells,20702
+atlas_binner,power_mw,241.403
+atlas_binner,setup_slack_ns,0.033318
+atlas_binner,synth_cells,20721
 atlas_binner,timed_endpoints,31406
-atlas_binner,wire_length_um,547516
+atlas_binner,wire_length_um,543854
 atlas_binner_eco1,bench_bin_interval_x100,198
 atlas_binner_eco1,bench_cycles,1800
 atlas_binner_eco1,bench_first_write_cycles,20
@@ -41,15 +41,15 @@ shadow_tile,bench_first_write_cycles,20
 shadow_tile,bench_tile_interval_x100,100
 shadow_tile,bench_workload_from_ns,1098
 shadow_tile,bench_workload_to_ns,3172
-shadow_tile,cell_area_um2,4643.66
+shadow_tile,cell_area_um2,4655.89
 shadow_tile,core_area_um2,7058.72
 shadow_tile,die_area_um2,7200.74
 shadow_tile,excepted_endpoints,0
 shadow_tile,exceptions,2
-shadow_tile,hold_slack_ns,0.010127
+shadow_tile,hold_slack_ns,0.010866
 shadow_tile,period_ns,0.88889
-shadow_tile,power_mw,21.2609
-shadow_tile,setup_slack_ns,0.022698
+shadow_tile,power_mw,20.8671
+shadow_tile,setup_slack_ns,0.02428
 shadow_tile,synth_cells,28484
 shadow_tile,timed_endpoints,21572
-shadow_tile,wire_length_um,202987
+shadow_tile,wire_length_um,203370

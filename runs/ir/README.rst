@@ -10,6 +10,6 @@ rail with its own colour scale in mV and its worst figure in the title.
 ``top.png`` shows the top fed from its bumps: its cells, each tile at the
 feed points of the top's straps on its pins, and each SRAM at its supply pin.
 The files are generated, never edited: ``scripts/ir_map.py`` wrote them in
-``make instance-ir`` of make signoff run 6 at commit 3310041, release 1.2,
+``make instance-ir`` of make signoff run 7 at commit 84bedf7, release 1.2,
 on the routed databases that both levels were judged on there
-(``runs/make_signoff.rst``, section 7).
+(``runs/make_signoff.rst``, section 8).
