@@ -12,3 +12,9 @@ SIM_FLAGS     := --top $(BENCH_TOP) --seed $(SIM_SEED) \
 .PHONY: sim
 sim:
 	$(call bench_table,$(POPPY) sim $(SIM_FLAGS) $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS),$(BENCH_DIR)/sim)
+
+# A routed netlist with the cells' models, from unknown register values:
+# SIM_NETLIST_FILES names the netlist and every model that it needs
+.PHONY: sim-netlist
+sim-netlist:
+	$(call bench_table,$(POPPY) sim --top $(BENCH_TOP) --seed $(SIM_SEED) -nospecify $(BENCH_FILES) $(SIM_NETLIST_FILES),$(BENCH_DIR)/sim)
