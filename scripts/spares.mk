@@ -32,12 +32,15 @@ spares-tile:
 	    || (grep -h "  start \|^start_utilization\|FLW-\|^Error" $(CHECKS)/start_utilization_spares.log; exit 1)
 	@tail -n 2 $(CHECKS)/start_utilization_spares.txt
 
+# SPARES_USED names a file of the spares that an ECO has connected
+SPARES_USED    ?=
+
 spares-top:
 	@mkdir -p $(CHECKS)
-	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb REPORT=$(CHECKS)/spares_top.txt \
+	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb REPORT=$(CHECKS)/spares_top.txt SPARES_USED=$(SPARES_USED) \
 	$(call pnr_script,scripts/spare_list.tcl,$(CHECKS)/spares_top.log) \
 	    || (grep -h "^Spare cell\|^spare_list\|FLW-\|^Error" $(CHECKS)/spares_top.log; exit 1)
-	@grep -h "^atlas_binner\|^  \|^spare_list" $(CHECKS)/spares_top.log
+	@grep -h "^atlas_binner\|^  \|^spare_list\|spares in use\|^Free" $(CHECKS)/spares_top.log
 
 # -----------------------------------------------------------------------------
 # Reach of release 1.1's change
