@@ -19,7 +19,13 @@ is now fixed. Rows 23 to 33 came from a review of release 1.2's recovery
 plan (Shadow Atlas Binner Release 1.2 Recovery Plan) against the
 requirements and the specification, which recomputed its budgets from the
 records of release 1.0 and tried a tied-clock spare flop and a scan flop's
-hold arcs in the timer.
+hold arcs in the timer. Rows 34 to 41 came from a review of release 1.3's
+ECO plan (Shadow Atlas Binner Release 1.3 ECO Plan) against the
+specification and the requirements, which evaluated the logic cones of
+both routed netlists against both RTL versions on 400,000 biased random
+states, timed both tops through the changed nets, and compared their DEFs.
+It found the mapping right in every case and no lost set, clear or reset;
+the rows are faults of the plan's text and figures and of two checks.
 
 1 Findings
 ==========
@@ -365,3 +371,63 @@ test or run that covers it.
      - The plan gives 14 cells a group, names the removed buffers and the
        layout that Table 2 reads, and 0.26 mW.
      - none; text
+   * - 34
+     - The plan said that no path of release 1.2 grew by more than 2.5 ps,
+       and its timing table set the light-register slack of release 1.2
+       beside the new global path. ``discard_count[18]`` fell from 56.9 to
+       44.7 ps through ``global_write``, which gained a NAND2, and the
+       output of ``frame_end_accepted`` lost 27.6 ps.
+     - moderate
+     - The plan gives the slack through the driver of every changed net
+       before and after (plan, Table 3). All stay above 20 ps.
+     - ``make timing-eco2`` and sign-off's ``slack`` check of release 1.3
+   * - 35
+     - ``make mutants-eco2`` passed with no mutant list, as "0 of 0
+       caught", since the recipe ignored the missing file.
+     - moderate
+     - The target fails on a missing or empty list and on a count of 0.
+     - ``make mutants-eco2`` without ``eco/eco2_mutants.txt``
+   * - 36
+     - The AO21 of bit 4 also sits on the light paths of tiles 6 and 7,
+       which input B of the OR4 carries beside the global term, while the
+       plan called it global alone.
+     - minor
+     - The plan says so. Those paths keep 292 ps.
+     - the same timing run
+   * - 37
+     - The plan gave M1 to M4 for three nets whose wires lie on M1 to M2 or
+       M1 to M3.
+     - minor
+     - Table 2 gives each net's layers from release 1.2's DEF.
+     - the layer check of ``eco/eco2.tcl``
+   * - 38
+     - The plan said that an AXI4-Lite reset leaves every ``clk`` register
+       and that the flag is known from the first edge in reset. The
+       AXI4-Lite reset clears the ``clk`` half's hand-off registers, and
+       the flag is known from the third ``clk`` edge that samples ``rst_n``
+       low.
+     - minor
+     - The plan states both as they are (plan, section 2.2).
+     - ``make four-state-reset-netlist-eco2``
+   * - 39
+     - The ECO names generated nets of release 1.2's database, and nothing
+       held the rebuilt start to release 1.2's top, so a rebuild whose
+       names moved could have been edited wrongly.
+     - minor
+     - The script checks each net's driver, and ``make
+       base-unchanged-eco2`` checks the start's digest.
+     - ``make base-unchanged-eco2`` and ``CHECK_BREAK=base``
+   * - 40
+     - The integration notes' chain lengths and polarities were release
+       1.2's, and the plan named no chain.
+     - minor
+     - The plan names chain 3 (3,064 to 3,065 flops, now inverting), and
+       the patched notes take the trace of release 1.3.
+     - ``make scan-chains-top-eco2``
+   * - 41
+     - The plan claimed the four-state reset result before any run of it on
+       release 1.3.
+     - minor
+     - The claim rests on the run of make signoff that the release record
+       names.
+     - ``make four-state-reset-netlist-eco2``

@@ -136,7 +136,7 @@ $(ECO2)/timing/summary.txt: $(ECO2_FINAL)/atlas_binner.odb $(TOP_TIMING)
 image-eco2: $(ECO2_FINAL)/atlas_binner.def $(ECO2_LAYOUT)/eco2.odb scripts/eco_image.tcl
 	DESIGN_DEF=$(ECO2_FINAL)/atlas_binner.def DESIGN_IMAGE=$(ECO2)/eco2_wires.png TILE_LEF=$(TILE_LEF) \
 	ECO_NETS=$(ECO2_LAYOUT)/changed.txt ECO_CELLS=$(ECO2_LAYOUT)/used_spares.txt IMAGE_WIDTH=800 \
-	IMAGE_AREA="193 8 227 30" QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/eco_image.tcl \
+	IMAGE_AREA="190 2 230 38" QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/eco_image.tcl \
 	    > $(ECO2)/image.log 2>&1 || (tail -3 $(ECO2)/image.log; exit 1)
 	@grep -h "^eco_image" $(ECO2)/image.log
 
@@ -224,6 +224,31 @@ handoff-eco2: views-eco2 views-tile gds-tile gds-eco2 levels-eco2
 
 handoff-check-eco2:
 	$(MAKE) --no-print-directory ROUTED_LEVELS=$(ECO2_LEVELS) HANDOFF=$(ECO2)/handoff handoff-check
+
+# -----------------------------------------------------------------------------
+# The ECO's start is release 1.2's top
+# -----------------------------------------------------------------------------
+
+# The script names nets of release 1.2's database, so the top that make
+# rebuilt must be release 1.2's byte for byte, whose digest
+# eco/atlas_binner.def.sha256 holds. CHECK_BREAK=base checks a copy with one
+# cell moved by a site.
+ECO2_BASE_DIGEST := eco/atlas_binner.def.sha256
+ECO2_CHECKS    += base-unchanged-eco2
+
+.PHONY: base-unchanged-eco2
+base-unchanged-eco2:
+	@test -s $(ECO2_BASE)/atlas_binner.def || { echo "$@: $(ECO2_BASE)/atlas_binner.def not found"; exit 1; }
+	@def=$(ECO2_BASE)/atlas_binner.def; \
+	if [ "$(CHECK_BREAK)" = base ]; then \
+	    mkdir -p $(ECO2) && def=$(ECO2)/atlas_binner_moved.def; \
+	    awk '!done && match($$0, /PLACED \( [0-9]+/) { x = substr($$0, RSTART + 9, RLENGTH - 9) + 54; \
+	         sub(/PLACED \( [0-9]+/, "PLACED ( " x); done = 1 } { print }' $(ECO2_BASE)/atlas_binner.def > $$def; \
+	    echo "Planted: one cell of the top moved by a site in $$def"; \
+	fi; \
+	want=$$(grep -v '^#' $(ECO2_BASE_DIGEST) | cut -d' ' -f1); have=$$(sha256sum $$def | cut -d' ' -f1); \
+	if [ "$$want" != "$$have" ]; then echo "$@: FAIL, $$def has digest $$have, release 1.2's is $$want"; exit 1; fi; \
+	echo "$@: PASS, $$def is release 1.2's ($$have)"
 
 # -----------------------------------------------------------------------------
 # The tile stays release 1.2's

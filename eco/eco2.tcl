@@ -50,6 +50,16 @@ set global_4       {u_regs._0536_}
 set lead_clock     {input_lead_clock_5}
 set scan_enable    {net5673}
 
+# The driver of each net, so that a rebuilt start whose generated names
+# moved stops the ECO
+set drivers [list \
+    $global_write {u_regs._0878_ Y}                     $word_one    {u_regs._1134_ Y} \
+    $data_4_n     {u_regs.request_data[4]$_DFF_P_ QN}   $frame_end_n {u_output.frame_end_accepted$_DFF_P_ QN} \
+    $core_reset   {u_regs._0851_ Y}                     $global_read {u_regs._1113_ Y} \
+    $id_read      {u_regs._1192_ Y}                     $global_0    {u_regs._1115_ Y} \
+    $global_1     {u_regs._1136_ Y}                     $global_4    {u_regs._1161_ Y} \
+    $lead_clock   {input_lead_buffer_5 Y}               $scan_enable {rebuffer5691 Y}]
+
 # Spare pin, then its net; eco2_* nets are new
 set connections [list \
     nand2x1_0 A   $global_write           nand2x1_0 B  $word_one \
@@ -115,9 +125,16 @@ set before [net_pins]
 # Checks on the start
 # -----------------------------------------------------------------------------
 
-foreach name [list $global_write $word_one $data_4_n $frame_end_n $core_reset $global_read $id_read \
-                  $global_0 $global_1 $global_4 $lead_clock $scan_enable] {
-    if {[$block findNet $name] eq "NULL"} { fail "net $name is not in the start database" }
+foreach {name driver} $drivers {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { fail "net $name is not in the start database" }
+    lassign $driver inst_name pin
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        lappend found "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    }
+    if {$found ne [list $inst_name/$pin]} { fail "net $name is driven by [join $found], not $inst_name/$pin" }
 }
 
 set tie [$block findNet ${group}_tie]

@@ -67,6 +67,7 @@ ECO2_MUTANT_DIR    = $(ECO2)/mutants$(filter-out _none,_$(CHECK_BREAK))
 
 .PHONY: mutants-eco2
 mutants-eco2: $(ECO2_SOURCE)/applied
+	@test -s $(ECO2_MUTANTS) || { echo "$@: $(ECO2_MUTANTS) not found or empty"; exit 1; }
 	@rm -rf $(ECO2_MUTANT_DIR) && mkdir -p $(ECO2_MUTANT_DIR)
 	@survived=0; total=0; \
 	{ cat $(ECO2_MUTANTS); if [ "$(CHECK_BREAK)" = mutants ]; then echo "s/no such line//|planted: changes nothing"; fi; } | \
@@ -82,7 +83,7 @@ mutants-eco2: $(ECO2_SOURCE)/applied
 	    printf "%-9s %2d  %s\n" $$verdict $$total "$$label"; \
 	done < $(ECO2_MUTANT_DIR)/list.txt; \
 	echo "mutants-eco2: $$((total - survived)) of $$total caught"; \
-	test $$survived -eq 0
+	test $$total -gt 0 && test $$survived -eq 0
 
 # -----------------------------------------------------------------------------
 # Four-state reset check
