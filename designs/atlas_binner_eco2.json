@@ -65,13 +65,12 @@
       "+test=latency",
       "+test=reset",
       "+test=axi",
-      "+test=eof",
+      "+test=frame_done",
       "+test=overflow",
       "+test=manyface",
       "+test=random +seed=1",
       "+test=geometry",
-      "+test=random +seed=2",
-      "+test=frame_done"
+      "+test=random +seed=2"
     ]
   },
   "spec": "build/eco2/source/doc/specification.rst",

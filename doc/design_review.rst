@@ -24,8 +24,8 @@ ECO plan (Shadow Atlas Binner Release 1.3 ECO Plan) against the
 specification and the requirements, which evaluated the logic cones of
 both routed netlists against both RTL versions on 400,000 biased random
 states, timed both tops through the changed nets, and compared their DEFs.
-It found the mapping right in every case and no lost set, clear or reset;
-the rows are faults of the plan's text and figures and of two checks.
+It found the mapping right in every case and no lost set, clear or reset.
+The rows are faults of the plan's text and figures and of two checks.
 
 1 Findings
 ==========

@@ -60,27 +60,36 @@ bench-netlist-eco2: $(ECO2_SOURCE)/applied
 # -----------------------------------------------------------------------------
 
 # Each mutant of eco/eco2_mutants.txt is applied to a copy of the patched
-# RTL, and the frame-done and reset runs must catch it. CHECK_BREAK=mutants
-# adds a mutant that changes nothing, which must survive and fail the check.
+# RTL, and the frame-done and reset runs must catch it. A mutant whose bench
+# does not build counts as not caught. CHECK_BREAK=mutants adds a mutant
+# that changes nothing, which must survive and fail the check. The bench is
+# built without the compiler's optimization, which takes a seventh of the
+# time and changes no verdict.
 ECO2_MUTANTS      := eco/eco2_mutants.txt
 ECO2_MUTANT_DIR    = $(ECO2)/mutants$(filter-out _none,_$(CHECK_BREAK))
+ECO2_MUTANT_FLAGS  = $(subst -j $(shell nproc),-j 4,$(BENCH_VFLAGS)) -MAKEFLAGS OPT_FAST=-O0
+TAB               := $(shell printf '\t')
 
 .PHONY: mutants-eco2
 mutants-eco2: $(ECO2_SOURCE)/applied
 	@test -s $(ECO2_MUTANTS) || { echo "$@: $(ECO2_MUTANTS) not found or empty"; exit 1; }
 	@rm -rf $(ECO2_MUTANT_DIR) && mkdir -p $(ECO2_MUTANT_DIR)
+	@{ grep -v '^#' $(ECO2_MUTANTS) | grep -v '^$$'; \
+	   if [ "$(CHECK_BREAK)" = mutants ]; then printf 's/no such line//$(TAB)planted: changes nothing\n'; fi; } \
+	    > $(ECO2_MUTANT_DIR)/list.txt
 	@survived=0; total=0; \
-	{ cat $(ECO2_MUTANTS); if [ "$(CHECK_BREAK)" = mutants ]; then echo "s/no such line//|planted: changes nothing"; fi; } | \
-	grep -v '^#' | grep -v '^$$' > $(ECO2_MUTANT_DIR)/list.txt; \
-	while IFS='|' read -r edit label; do \
+	while IFS='$(TAB)' read -r edit label; do \
 	    total=$$((total + 1)); folder=$(ECO2_MUTANT_DIR)/$$total; mkdir -p $$folder/rtl; \
 	    cp $(ECO2_SOURCE)/rtl/*.sv $$folder/rtl/; \
 	    sed -i -e "$$edit" $$folder/rtl/axi_regs.sv; \
 	    $(MAKE) --no-print-directory BENCH_DIR=$$folder/tb BENCH_FILES="$(ECO2_BENCH_FILES)" \
-	        BENCH_PROBES="$(ECO2_BENCH_PROBE)" BENCH_RTL="$(patsubst $(ECO2_SOURCE)/rtl/%,$$folder/rtl/%,$(ECO2_BENCH_RTL))" \
-	        BENCH_RUNS="@test=frame_done @test=reset" bench > $$folder/bench.log 2>&1; \
-	    if [ $$? -eq 0 ]; then verdict=SURVIVED; survived=$$((survived + 1)); else verdict=CAUGHT; fi; \
-	    printf "%-9s %2d  %s\n" $$verdict $$total "$$label"; \
+	        BENCH_PROBES="$(ECO2_BENCH_PROBE)" BENCH_VFLAGS="$(ECO2_MUTANT_FLAGS)" \
+	        BENCH_RTL="$(patsubst $(ECO2_SOURCE)/rtl/%,$$folder/rtl/%,$(ECO2_BENCH_RTL))" \
+	        BENCH_RUNS="@test=frame_done @test=reset" bench > $$folder/bench.log 2>&1; status=$$?; \
+	    if [ ! -x $$folder/tb/obj/V$(BENCH_TOP) ]; then verdict="NOT BUILT"; survived=$$((survived + 1)); \
+	    elif [ $$status -eq 0 ]; then verdict=SURVIVED; survived=$$((survived + 1)); \
+	    else verdict=CAUGHT; fi; \
+	    printf "%-9s %2d  %s\n" "$$verdict" $$total "$$label"; \
 	done < $(ECO2_MUTANT_DIR)/list.txt; \
 	echo "mutants-eco2: $$((total - survived)) of $$total caught"; \
 	test $$total -gt 0 && test $$survived -eq 0
