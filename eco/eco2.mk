@@ -188,7 +188,7 @@ signoff-eco2: gds-eco2 views-tile eco2-source synth-eco2
 # own. Like those checks they name no flow stage, so the ECO'd top and its
 # sign-off run must come first.
 ECO2_CHECKS    := scan-chains-top-eco2 flat-timing-eco2 vt-share-top-eco2 instance-ir-eco2 spares-top-eco2 \
-                  four-state-reset-eco2 four-state-reset-netlist-eco2 bench-eco2 mutants-eco2
+                  four-state-reset-eco2 four-state-reset-netlist-eco2 bench-eco2 bench-netlist-eco2 mutants-eco2
 
 .PHONY: scan-chains-top-eco2 flat-timing-eco2 vt-share-top-eco2 instance-ir-eco2 spares-top-eco2
 scan-chains-top-eco2: eco2-source
@@ -203,10 +203,12 @@ vt-share-top-eco2:
 	$(MAKE) --no-print-directory CHECKS=$(ECO2)/checks ECO2_NESTED=1 TOP_FINAL=$(ECO2_FINAL) vt-share-top
 
 # The drop check reads the top from TOP_FINAL and its sign-off run from
-# DROP_SIGNOFF, so both point at release 1.3 in a make of its own
-instance-ir-eco2: levels-eco2
+# DROP_SIGNOFF, so both point at release 1.3 in a make of its own. Its
+# workload runs with the patched bench and RTL, whose final read of STATUS
+# expects the flag that release 1.3 sets.
+instance-ir-eco2: levels-eco2 eco2-source
 	$(MAKE) --no-print-directory ECO2_NESTED=1 TOP_FINAL=$(ECO2_FINAL) DROP_ROOT=$(ECO2)/drop \
-	    DROP_SIGNOFF=$(ECO2)/signoff instance-ir
+	    DROP_SIGNOFF=$(ECO2)/signoff BENCH_FILES="$(ECO2_BENCH_FILES)" BENCH_RTL="$(ECO2_BENCH_RTL)" instance-ir
 
 # Used spares apart from free ones: a free spare must still be tied, fixed
 # and dont_touch
