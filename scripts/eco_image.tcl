@@ -20,7 +20,7 @@ proc names {path} {
     return $list
 }
 
-# Used spares and the changed nets selected, the other wires and the fill
+# Used spares and the changed nets selected, every other wire and the fill
 # hidden, so that the new wiring stands out over the placed cells
 set cells 0
 foreach name [names $::env(ECO_CELLS)] {
@@ -36,5 +36,7 @@ if {$cells == 0 || $nets == 0} { error "eco_image: no ECO cell or net found" }
 save_image -width $::env(IMAGE_WIDTH) -area $::env(IMAGE_AREA) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
     -display_option {{Instances/Physical/Fill cell} false} \
     $::env(DESIGN_IMAGE)
