@@ -27,6 +27,8 @@ HOME, on eight threads. Table 1 gives the runs and their wall times.
    6     3310041 ``signoff SIGNOFF_ARGS=--record``         OPEN, 25 passed,      OPEN, 26 passed,     62 min
                                                            ``goals`` open        levels, goals open
    7     84bedf7 ``signoff SIGNOFF_ARGS=--record``         PASS, 26 checks       PASS, 28 checks      71 min
+   8     750b729 ``signoff SIGNOFF_ARGS=--record``         PASS, 26 checks       PASS, 28 checks;     149 min
+                                                                                 release 1.3 PASS, 29
    ===== ======= ========================================= ===================== ==================== =======
 
 In run 2 the tile reached GDS after one minute and its sign-off ended after
@@ -363,3 +365,69 @@ stopped when the two flow steps met. The netlist came out equal to the
 run's byte for byte, and the final layouts were not touched. ``make
 handoff`` and ``make handoff-check`` were run again alone after the release
 runs and passed (``runs/handoff.rst``, section 6).
+
+
+9 Run 8, Release 1.3
+====================
+
+Run 8 is the closing run of release 1.3, at commit ``750b729``, in a fresh
+clone with an empty HOME, with the flows on eight threads and sign-off on
+ten (``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10``). It built
+both levels from the RTL, release 1.3's top by its ECO from the patched
+copy, ran the sign-off command on the tile, release 1.2's top and release
+1.3's top, and then the own checks and reports of both releases, in 149
+minutes. All three passed::
+
+    SIGNOFF PASS shadow_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS atlas_binner: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS atlas_binner_eco2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Release 1.2's figures are run 7's to the last digit: 20.867 and 241.40 mW,
+setup +24.3 and +33.3 ps at SS, hold +10.9 and +12.7 ps at FF, and the
+final DEFs of both levels have run 7's digests. Release 1.3's top reads
+setup +31.7 ps, hold +12.7 ps, 241.40 mW and 4,536.93 um2, with no cell
+added, removed, moved or resized and 25 nets routed again
+(``runs/atlas_binner_eco2.rst``, section 5). The run added release 1.3's
+figures to ``runs/signoff.csv``. Table 8 gives the own checks of release
+1.3. Those of release 1.2 gave run 7's results (Table 6).
+
+.. table:: Table 8. Own checks of release 1.3 in run 8
+
+   ================================== ============================================ =======
+   Check                              Result                                       Verdict
+   ================================== ============================================ =======
+   ``scan-chains-top-eco2``           16 chains of 3,062 to 3,065 flops, chain 3   pass
+                                      one longer and inverting, 3,321 edges
+   ``flat-timing-eco2``               func SS setup +24.4 ps, FF hold +10.9 ps,    pass
+                                      scan_shift FF hold +10.9 ps
+   ``vt-share-top-eco2``              SLVT 2.0% of 29,215 cells                    pass
+   ``instance-ir-eco2``               worst sum 0.86% (``g_tile[0]``, VSS), top    pass
+                                      0.92%
+   ``spares-top-eco2``                12 used, 183 free, each free spare tied,     pass
+                                      fixed and dont_touch
+   ``four-state-reset-eco2``          2,391 cycles, 0 unknown samples              pass
+   ``four-state-reset-netlist-eco2``  2,391 cycles, 0 unknown samples              pass
+   ``bench-eco2``                     13 runs, 35.3 s                               pass
+   ``bench-netlist-eco2``             frame-done run on the routed top             pass
+   ``mutants-eco2``                   13 of 13 hand mutants caught                 pass
+   ``base-unchanged-eco2``            release 1.2's top at its digest              pass
+   ``tile-unchanged-eco2``            release 1.2's tile at its digest             pass
+   ================================== ============================================ =======
+
+``signoff run --release`` then gave SIGNOFF PASS in the run's clone for
+the tile, with 27 checks in 25 minutes, and for release 1.3's top, with 30
+checks in 50 minutes, each with every recorded figure matched::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS shadow_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS atlas_binner_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The run took 149 minutes against run 7's 71, since it adds release 1.3's
+sign-off run (28 minutes, half of it the mutant draw and the deck) and its
+own checks (about 45 minutes, most of them the Verilator build of the
+thirteen-run bench and the thirteen mutant builds), and the tile's release
+run and then release 1.3's ran beside it from the tile's and release 1.3's
+sign-off on. CI on a clean clone of ``200bcb0``, whose changes after
+``750b729`` are documents and the picture script, passed in 16 minutes
+beside release 1.3's release run.

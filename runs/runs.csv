@@ -143,3 +143,7 @@ atlas_binner,func,trial_S6,1ea2c9e,signoff,33.3,0.0,12.7,,,,S4 with threshold re
 shadow_tile,func,make_signoff_7,84bedf7,signoff,24.3,0.0,10.9,25,0,4656,SS/FF; sign-off 1.6d; SIGNOFF PASS; 20.87 mW; 636 hold buffers; insertion 200.7 ps; skew 19.5 ps
 atlas_binner,func,make_signoff_7,84bedf7,signoff,33.3,0.0,12.7,50,0,4537,SS/FF; sign-off 1.6d; SIGNOFF PASS; block 241.40 mW; 1723 hold buffers; clk insertion 360.3 ps; skew 56.6 ps
 atlas_binner,func,flat_timing_7,84bedf7,signoff,24.4,0.0,10.9,,,,SS/FF; both levels flat; joined gate inputs read one at a time as at sign-off (joined +23.4 ps)
+shadow_tile,func,make_signoff_8,750b729,signoff,24.3,0.0,10.9,25,0,4656,SS/FF; sign-off 1.6d; SIGNOFF PASS; release 1.2's tile again; 20.87 mW; final DEF at run 7's digest
+atlas_binner,func,make_signoff_8,750b729,signoff,33.3,0.0,12.7,50,0,4537,SS/FF; sign-off 1.6d; SIGNOFF PASS; release 1.2's top again; block 241.40 mW; final DEF at run 7's digest
+atlas_binner_eco2,func,make_signoff_8,750b729,signoff,31.7,0.0,12.7,,0,4537,SS/FF; sign-off 1.6d; SIGNOFF PASS; release 1.3 metal-only ECO; 0 cells added/removed/moved/resized; 25 nets rerouted on M1-M4; 241.40 mW
+atlas_binner_eco2,func,flat_timing_8,750b729,signoff,24.4,0.0,10.9,,,,SS/FF; both levels flat with release 1.3's top

@@ -35,6 +35,24 @@ atlas_binner_eco1,setup_slack_ns,0.046339
 atlas_binner_eco1,synth_cells,20755
 atlas_binner_eco1,timed_endpoints,31406
 atlas_binner_eco1,wire_length_um,553264
+atlas_binner_eco2,bench_bin_interval_x100,198
+atlas_binner_eco2,bench_cycles,1800
+atlas_binner_eco2,bench_first_write_cycles,20
+atlas_binner_eco2,bench_tile_interval_x100,100
+atlas_binner_eco2,bench_workload_from_ns,1105
+atlas_binner_eco2,bench_workload_to_ns,3180
+atlas_binner_eco2,cell_area_um2,4536.93
+atlas_binner_eco2,core_area_um2,21933.9
+atlas_binner_eco2,die_area_um2,89250
+atlas_binner_eco2,excepted_endpoints,0
+atlas_binner_eco2,exceptions,2
+atlas_binner_eco2,hold_slack_ns,0.01271
+atlas_binner_eco2,period_ns,0.88889
+atlas_binner_eco2,power_mw,241.399
+atlas_binner_eco2,setup_slack_ns,0.031701
+atlas_binner_eco2,synth_cells,20724
+atlas_binner_eco2,timed_endpoints,31410
+atlas_binner_eco2,wire_length_um,543994
 shadow_tile,bench_bin_interval_x100,198
 shadow_tile,bench_cycles,1800
 shadow_tile,bench_first_write_cycles,20
