@@ -182,8 +182,9 @@ site (``CHECK_BREAK=base`` and ``CHECK_BREAK=tile``).
 
 ``signoff run --release`` gave SIGNOFF PASS in run 8's clone for the tile
 (27 checks) and for release 1.3's top (30 checks), each with ``record`` 20
-of 20 items. ``make handoff-eco2`` and ``make handoff-check-eco2`` gather
-release 1.3's set and load it alone (``runs/handoff.rst``, section 7).
+of 20 items. ``make handoff-eco2`` and ``make handoff-check-eco2`` then
+gathered release 1.3's set and loaded it alone, with every slack met
+(``runs/handoff.rst``, section 7).
 
 8 Not Checked
 =============

@@ -141,3 +141,36 @@ the SPEF is the layout tool's, so the set reads hold at FF 4 to 6 ps under
 sign-off's +10.9 and +12.7 ps, on input paths. Both GDS files held their
 top cell at the LEF's size, the top with its eight tiles placed. The
 bad-input runs of section 3 were not made again.
+
+
+7 Release 1.3, Run 8
+====================
+
+``make handoff-eco2`` and ``make handoff-check-eco2`` ran in the clone of
+make signoff run 8 at commit ``750b729`` after the run and its release
+runs. They gathered release 1.3's set into ``build/eco2/handoff/``, the
+ECO'd top's GDS, LEF, Liberty of three corners, netlist, SPEF and SDCs of
+both modes beside release 1.2's tile, and loaded it alone in 6 and 4
+minutes. Every session passed. Table 7 gives the slacks that the set read
+alone.
+
+.. table:: Table 7. Slacks of release 1.3's set loaded alone, run 8 (ps)
+
+   ============ ========== ====== ======== ======
+   Level        Mode       Corner Setup    Hold
+   ============ ========== ====== ======== ======
+   shadow_tile  func       SS     25.7     7.6
+   shadow_tile  func       FF     334.4    6.7
+   shadow_tile  scan_shift SS     5598.0   28.1
+   shadow_tile  scan_shift FF     5785.6   11.3
+   atlas_binner func       SS     45.8     16.8
+   atlas_binner func       FF     262.7    6.8
+   atlas_binner scan_shift SS     5457.2   33.0
+   atlas_binner scan_shift FF     5702.3   13.0
+   ============ ========== ====== ======== ======
+
+The tile's rows are release 1.2's of Table 6. The top's functional setup
+at SS reads 45.8 ps against release 1.2's 47.4 ps, on the discard count
+path that the ECO's load on ``global_write`` slowed. As in section 6, the
+set reads hold at FF under sign-off's figures, on input paths. The
+bad-input runs of section 3 were not made again.
