@@ -358,24 +358,22 @@ ci-tile: place-tile
 	$(MAKE) --no-print-directory equiv-tile
 	$(MAKE) --no-print-directory early-tile
 
-# Everything that continuous integration runs, in four lanes side by side:
-# sign-off's RTL and bench checks of the top, those of the tile, release
-# 1.3's lock, design and bench checks, and the model's tests with the flows
-# and early checks. The top's mutant check is
+# Everything that continuous integration runs, in three lanes side by side:
+# sign-off's RTL and bench checks of the top, those of the tile, and the
+# model's tests with the flows and early checks. The top's mutant check is
 # the longest, so its lane gets most of the cores. Each sign-off run has a
 # folder of its own, since a run empties its folder.
-CI_TOP_CORES   ?= 8
-CI_TILE_CORES  ?= 3
-CI_ECO2_CORES  ?= 2
+CI_TOP_CORES   ?= 9
+CI_TILE_CORES  ?= 4
 CI_FLOW_CORES  ?= 2
 SIGNOFF_CORES  ?= 8
 
-CI_LANES       := ci-signoff-top ci-signoff-tile ci-signoff-eco2 ci-flows
+CI_LANES       := ci-signoff-top ci-signoff-tile ci-flows
 CI_FLOW_STEPS  := ci-model ci-tile ci-top
 
-.PHONY: ci ci-signoff ci-signoff-tile ci-signoff-top ci-signoff-eco2 ci-flows ci-model ci-top
+.PHONY: ci ci-signoff ci-signoff-tile ci-signoff-top ci-flows ci-model ci-top
 ci:
-	@$(MAKE) --no-print-directory -j 4 --output-sync=target $(CI_LANES)
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_LANES)
 
 ci-signoff: ci-signoff-tile ci-signoff-top
 
@@ -386,11 +384,6 @@ ci-signoff-tile:
 ci-signoff-top:
 	signoff run signoff/atlas_binner.toml --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci_atlas_binner -j $(CI_TOP_CORES)
-
-# Release 1.3's top on the patched copy of the RTL, testbench and documents
-ci-signoff-eco2: eco2-source
-	signoff run signoff/atlas_binner_eco2.toml --only lock,design,bench \
-	    --out $(BUILD)/signoff/ci_atlas_binner_eco2 -j $(CI_ECO2_CORES)
 
 # The flows share the tile's build, so their steps run one after another.
 # Each runs as a serial make: the layout flow's stage targets name no order
@@ -425,9 +418,6 @@ synth-top floorplan-top place-top early-top:
 	@echo "$@: the top level's flow is not written yet"; exit 1
 endif
 
-# Release 1.3, a metal-only ECO on release 1.2's top
--include eco/eco2.mk
-
 # -----------------------------------------------------------------------------
 # Own checks on the routed levels
 # -----------------------------------------------------------------------------
@@ -445,12 +435,11 @@ endif
 # -----------------------------------------------------------------------------
 
 # Each level from its RTL to GDS and the sign-off command on it, the tile
-# first, since the top's run reads the tile's verdict, then release 1.3's
-# ECO on the top and its own run. The project's own checks follow, each a
-# target that OWN_CHECKS or ECO2_CHECKS names. Every step runs even when one
+# first, since the top's run reads the tile's verdict. The project's own
+# checks follow, each a target that OWN_CHECKS names. Every step runs even when one
 # before it failed, and the target fails at the end if any did.
-SIGNOFF_STEPS   = signoff-tile signoff-top signoff-eco2 $(OWN_CHECKS) $(ECO2_CHECKS) $(OWN_REPORTS)
-SIGNOFF_LEVELS  = shadow_tile atlas_binner atlas_binner_eco2
+SIGNOFF_STEPS   = signoff-tile signoff-top $(OWN_CHECKS) $(OWN_REPORTS)
+SIGNOFF_LEVELS  = shadow_tile atlas_binner
 
 .PHONY: signoff signoff-tile signoff-top
 signoff:

@@ -54,7 +54,7 @@
       "+test=latency",
       "+test=reset",
       "+test=axi",
-      "+test=eof",
+      "+test=frame_done",
       "+test=overflow",
       "+test=manyface",
       "+test=random +seed=1",

@@ -26,6 +26,12 @@ both routed netlists against both RTL versions on 400,000 biased random
 states, timed both tops through the changed nets, and compared their DEFs.
 It found the mapping right in every case and no lost set, clear or reset.
 The rows are faults of the plan's text and figures and of two checks.
+Rows 42 to 44 came from a review of release 1.3's change,
+``STATUS.frame_done`` and the new ``ID`` (Shadow Atlas Binner Interface,
+section 6.4), which ran release 1.2's benches on the changed RTL and hand
+mutants of the flag against the changed benches. It found no fault in the
+RTL. The targets that rows 34 to 44 name are those of commit 750b729,
+which built release 1.3 as an ECO.
 
 1 Findings
 ==========
@@ -431,3 +437,38 @@ test or run that covers it.
      - The claim rests on the run of make signoff that the release record
        names.
      - ``make four-state-reset-netlist-eco2``
+   * - 42
+     - Every case of release 1.2's bench ends with ``STATUS.frame_done``
+       set, so on the changed RTL all twelve runs fail, ten first on the
+       final read of ``STATUS`` (0x00000010, 0 expected) and ``+test=axi``
+       and ``+test=reset`` on ``ID`` (0x53414202). The four-state reset
+       check fails on ``ID``.
+     - serious
+     - The bench clears the bit before each case and expects exactly 0x10
+       after it, and both benches expect 0x53414202.
+     - every run of the changed bench and the four-state reset check
+   * - 43
+     - The flag is a spare scan flop without a reset pin, reset through its
+       data input. With that reset left out of ``axi_regs``, release 1.2's
+       four-state reset check, with ``ID`` alone updated, still passes
+       (0 unknown samples in 1,807 cycles), since it never reads
+       ``STATUS``.
+     - moderate
+     - The check reads ``STATUS`` after each reset: a known 0 after both
+       resets and after ``rst_n`` alone, and 0x10 after a frame end and
+       after ``axi_rst_n`` alone. On that fault it now reports
+       ``s_axi_rdata`` unknown (0x000000X0) after both resets.
+     - the four-state reset check, and ``+test=frame_done``, which catches
+       the same fault by its core resets in mid-frame
+   * - 44
+     - Sign-off's bench takes at most twelve runs, and release 1.2's list
+       already holds twelve, so ``+test=frame_done`` cannot join it as a
+       thirteenth run. In Verilator the twelve took 30.9 s and the new
+       run 3.9 s, against 40 s for all runs together.
+     - moderate
+     - The new run plays the eof case with all its list checks and reads
+       ``STATUS`` through each of its flushes, so release 1.3's sign-off
+       list (``designs/atlas_binner_eco2.json``) carries it in place of
+       ``+test=eof``. The project's own bench of the patched copy runs all
+       thirteen.
+     - sign-off's bench check of release 1.3 and ``make bench-eco2``

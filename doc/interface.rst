@@ -330,9 +330,10 @@ addresses, and bits 1 and 0 are ignored.
 ===================== ============= ==== ============ ==========================================
 Address               Name          Type Reset        Function
 ===================== ============= ==== ============ ==========================================
-0x000                 ID            RO   0x53414201   block identification
+0x000                 ID            RO   0x53414202   block identification
 0x004                 STATUS        RW   0x00000000   bit 0 busy (RO), bit 1 overflow (W1C),
-                                                      bit 3 frame end (RO)
+                                                      bit 3 frame end (RO), bit 4 frame done
+                                                      (W1C)
 0x008                 POOL_LIMIT    RW   0x00004000   bits 23:0, number of chunk indices of a
                                                       frame
 0x00C                 DISCARD_COUNT RW   0x00000000   chunks discarded, saturating; a write
@@ -345,6 +346,10 @@ Address               Name          Type Reset        Function
 appends, and during a flush. ``STATUS.frame_end`` is 1 from the acceptance of an
 end-of-frame primitive until ``prim_ready`` rises again. Reserved bits read 0
 and ignore writes.
+
+``ID`` reads 0x53414202 from release 1.3 on. Releases 1.0 to 1.2 read
+0x53414201 and have no ``STATUS.frame_done``, whose bit reads 0 there, so a
+driver reads ``ID`` to learn whether the bit exists.
 
 6.2 Light registers
 -------------------
@@ -397,10 +402,72 @@ access accepted before a core reset, still open     SLVERR   see section 7
 =================================================== ======== =====================
 
 A write of 1 to ``STATUS.overflow`` and a discard in the same cycle leave the
-bit set. A write to ``DISCARD_COUNT`` and a discard in the same cycle leave
+bit set. A write of 1 to ``STATUS.frame_done`` and a frame end meet as
+section 6.4 gives. A write to ``DISCARD_COUNT`` and a discard in the same cycle leave
 the count at 1. A write to ``POOL_LIMIT`` takes effect at the next frame
 start. The first frame after a core reset starts when the map clear ends,
 under the reset value of ``POOL_LIMIT``.
+
+6.4 Frame done
+--------------
+
+``STATUS.frame_done`` (bit 4) tells software that a frame has been
+completely binned. A frame-end beat accepted on the chunk port at ``clk``
+edge ``E`` sets it at edge ``E + 1``, the edge at which ``FRAME_COUNT``
+counts the same frame. The beat leaves only after every bank's flush has
+finished and every chunk of the frame has been accepted, so once the bit is
+set the end-of-frame primitive has been accepted, every append of the frame
+has been made and the flush is over. The bit then stays at 1 until a write
+clears it or a core reset. A write to ``STATUS`` with ``s_axi_wstrb`` 0xF and
+``s_axi_wdata[4]`` 1 clears it, and a write with ``s_axi_wdata[4]`` 0 leaves
+it, so one write can clear ``STATUS.overflow`` and ``STATUS.frame_done``
+together or either alone. While a frame's primitives and its flush are under
+way the bit keeps the value that earlier frames and clears left, so it reads
+0 during the flush when it was cleared before the frame end.
+
+The bit is a register on ``clk`` in the ``clk`` half of the AXI4-Lite
+hand-off, beside ``FRAME_COUNT``. Its set comes from the chunk port and its
+clear from a write that the hand-off has brought to the ``clk`` half, and
+both are decided in this one register at one ``clk`` edge. Reads of
+``STATUS`` are sampled in the ``clk`` half as well. Because ``axi_clk`` is
+``clk`` divided by two with aligned edges, every path of the hand-off is a
+synchronous path, and the set, the clear and the read never meet across
+the two clocks. A frame end is therefore never lost: it sets the bit even
+while an access is in transfer between the clocks or ``axi_rst_n`` is
+asserted, and a read taken later returns it.
+
+The timing of a global access (``ID`` to ``FRAME_COUNT``) follows from its
+acceptance edge. An access accepted at ``axi_clk`` edge ``A`` reaches the
+register in the ``clk`` cycle that follows ``A``. A write therefore takes
+effect at ``clk`` edge ``A + 1``, and a read returns the register as it
+stands after edge ``A``. A read of ``STATUS`` accepted at ``A`` returns
+``frame_done`` 1 for a beat accepted at ``E <= A - 1`` and the previous
+value for ``E >= A``.
+
+Table 9a gives the value of the bit after a ``clk`` edge at which a set, a
+clear and a core reset meet. In it, ``R`` is the first ``clk`` edge that
+samples ``rst_n`` low and ``L`` the last.
+
+.. table:: Table 9a. STATUS.frame_done when events meet
+
+   ============================================ ========================= ==============
+   Events at one ``clk`` edge                   Cause                     Bit after it
+   ============================================ ========================= ==============
+   set alone                                    beat at ``E``, edge       1
+                                                ``E + 1``
+   clear alone                                  write accepted at ``A``,  0
+                                                edge ``A + 1``
+   set and clear                                beat at ``E`` and write   1, the set wins
+                                                accepted at ``A = E``
+   core reset with a set, a clear or both       edges ``R + 2`` to        0, the reset
+                                                ``L + 2``                 wins
+   AXI4-Lite reset alone, with or without a set ``axi_rst_n`` low         as without the
+                                                                          reset
+   ============================================ ========================= ==============
+
+A beat accepted at edge ``R`` counts as made before the reset. It sets the
+bit at ``R + 1`` and increments ``FRAME_COUNT``, and the reset clears both
+at ``R + 2``, before any read can return them.
 
 7 Resets
 ========
@@ -411,14 +478,16 @@ Table 10 gives their minimum lengths and effects.
 =========== ================== ============================================================
 Reset       Minimum length     Effect
 =========== ================== ============================================================
-rst_n       8 ``clk`` cycles   every ``clk`` register, the light registers and the
-                               ``clk`` half of the AXI4-Lite hand-off return to reset
-                               values; the ``axi_clk`` half drops its request and answers
-                               an access still open with SLVERR and zero data; then the
-                               maps are cleared in 256 cycles
+rst_n       8 ``clk`` cycles   every ``clk`` register, ``STATUS.frame_done`` included,
+                               the light registers and the ``clk`` half of the AXI4-Lite
+                               hand-off return to reset values; the ``axi_clk`` half
+                               drops its request and answers an access still open with
+                               SLVERR and zero data; then the maps are cleared in 256
+                               cycles
 axi_rst_n   4 ``axi_clk``      the ``axi_clk`` half and the ``clk`` half of the hand-off
             cycles             return to reset values; accesses in progress get no
-                               response; binning and every register stay as they are
+                               response; binning and every register stay as they are,
+                               and a frame end in the reset sets ``STATUS.frame_done``
 =========== ================== ============================================================
 
 Each reset is registered at its port and takes hold over the next edges of
@@ -427,6 +496,9 @@ edge at which ``rst_n`` is sampled low until the map clear ends, and a
 transfer made at that first edge counts as made before the reset. The ready
 signals ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from
 the first ``axi_clk`` edge after that ``clk`` edge until the map clear ends.
+``STATUS.frame_done`` is cleared from the third ``clk`` edge at which
+``rst_n`` is sampled low (section 6.4). It has no reset other than the core
+reset, so it is unknown from power-up until the first core reset.
 They, ``s_axi_bvalid`` and ``s_axi_rvalid`` are also low from the second
 ``axi_clk`` edge at which ``axi_rst_n`` is sampled low until two edges after it
 is sampled high. A transfer made at either of the first two ``axi_clk``

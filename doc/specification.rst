@@ -435,6 +435,16 @@ it answers an open access. The four-state reset check (section 8.4) takes
 an unknown response code or read data bit after the first reset as an
 error.
 
+``STATUS.frame_done`` (Shadow Atlas Binner Interface, section 6.4) belongs
+to the ``clk`` half beside ``FRAME_COUNT``, which counts the same frame
+ends, and only the registered core reset clears it. An AXI4-Lite reset
+alone keeps it, and a frame end during that reset sets it. The set from
+``frame_end_accepted`` of ``chunk_output`` and the clear from a ``STATUS``
+write are decided in the one register on ``clk``, and ``STATUS`` is read
+in the ``clk`` half, so no frame end can fall between the clocks. The
+four-state reset check reads ``STATUS`` after each reset that clears the
+bit and takes anything but a known 0 as an error.
+
 4.6 Test
 --------
 
@@ -872,6 +882,14 @@ RTL, section 5).
                           ``chunk_ready``
    +test=random, seed 2   as seed 1, with ``same_bin`` under paced ``chunk_ready``
    +test=geometry         the model's directed projection cases
+   +test=frame_done       ``STATUS.frame_done`` beside a held frame-end beat, with
+                          reads accepted at the beat and one edge after it, clears
+                          one edge before, at and after it, the beat in an AXI4-Lite
+                          reset and at a core reset's first edge, writes that keep
+                          the bit, the eof case with the bit cleared after each
+                          frame end and read through each flush, overflow cleared
+                          apart and together, and each reset alone and both
+                          together in mid-frame
    ====================== ============================================================= =======================
 
 Under the random pattern ``chunk_ready`` is high three cycles in four, with
@@ -885,12 +903,16 @@ the map clear, in which no chunk may leave, and plays the latency case,
 whose lists must match, so a valid left in a tile pipeline across a reset
 shows. In every run the bench also holds the response codes and read data
 between responses to the values of the Shadow Atlas Binner Interface,
-section 7.1.
+section 7.1, and follows ``STATUS.frame_done`` from the ports, against
+which it checks bit 4 of every read of ``STATUS`` (Top-Level Testbench,
+section 4.1).
 
-All twelve runs pass in Verilator and in the four-state simulator. The
-assertion of section 2.5 is checked in the four-state simulator and in a
-Verilator build with assertions enabled. It passes in all twelve runs and
-fails at once on a copy whose pool reports ready without its slots. The
+All twelve runs of release 1.2 pass in Verilator and in the four-state
+simulator. Release 1.3 adds ``+test=frame_done`` (section 11), and all
+thirteen runs of its bench pass in both. The assertion of section 2.5 is
+checked in the four-state simulator and in a Verilator build with
+assertions enabled. It passes in all twelve runs and fails at once on a
+copy whose pool reports ready without its slots. The
 limits on the three figures are those of the Shadow Atlas Binner Interface,
 section 8. Sign-off also runs the testbench on the synthesized and final
 netlists, measures coverage and mutants, and takes power from the workload
@@ -1012,8 +1034,13 @@ Table 17 lists the releases of the block.
    1.1     4abfe56   functional ECO on release 1.0's routed top      SIGNOFF PASS for the tile
                                                                      and both tops, make
                                                                      signoff run 5
-   1.2     none yet  full implementation of both levels from the     under way
-                     RTL that holds release 1.1's change
+   1.2     84bedf7   full implementation of both levels from the     SIGNOFF PASS at both
+                     RTL that holds release 1.1's change             levels, make signoff run 7
+   1.3     750b729   metal-only ECO on release 1.2's final top,      SIGNOFF PASS for the tile
+                     ``STATUS.frame_done`` and ``ID`` 0x53414202     and both tops, make
+                                                                     signoff run 8
+   1.4     none yet  1.2 GHz speed grade of both levels from the     under way
+                     RTL that holds release 1.3's change
    ======= ========= =============================================== ==========================
 
 In release 1.0 the response codes and read data stayed unknown after the
@@ -1028,19 +1055,35 @@ signed off under a configuration of its own with release 1.0's limits, a
 change. It added 34 cells, moved or removed none, and routed 72 nets again
 (``runs/atlas_binner_eco1.rst``).
 
-Releases 1.0 and 1.1 are rebuilt from a clean clone of their own commits.
-At commit 984d5dd ``make signoff`` builds and signs off release 1.0. At
-commit 4abfe56 it builds release 1.0's tile and top, applies the ECO and
-signs off the tile and both tops, and ``make gds-eco1`` builds release
-1.1's top up to its GDS without the sign-off runs.
-
-Release 1.2 is built from ``rtl/`` as it stands, which holds release 1.1's
-change since commit 02f16fa, and ``make signoff`` builds and signs off its
-tile and top.
-
 Release 1.0 had no spare cells, so release 1.1's change took 34 new
 two-input gates (33 AND2 and one OR2) from the base layers. Release 1.2
 designs spare cells into its layout: 21 groups in each tile and 15 at the
 top, each of three AND2, two OR2, two NAND2, two NOR2, two inverters, an
 AO21 and a flop on one tie cell, placed before the tree and kept from
 every repair (Shadow Atlas Binner Release 1.2 Recovery Plan, section 4).
+
+Release 1.3 adds ``STATUS.frame_done`` (bit 4), set when a frame-end beat
+has been accepted and cleared by a write of 1, and raises ``ID`` from
+0x53414201 to 0x53414202, so that a driver can tell that the bit exists
+(Shadow Atlas Binner Interface, section 6.4). Its RTL, testbench and
+document change was a patch applied to a copy of ``rtl/``, ``tb/`` and
+``doc/``, and its layout change a metal-only script on release 1.2's final
+top that connected twelve spare cells. The tile was unchanged. In release
+1.3 the flag is a spare scan flop without a reset pin, so it is unknown
+from power-up until the first core reset, which clears it through its
+data input. From release 1.4 on, the change stands in ``rtl/``, ``tb/`` and
+``doc/`` themselves, and synthesis maps the flag like any other register
+of ``axi_regs``.
+
+Releases 1.0 to 1.3 are rebuilt from a clean clone of their own commits.
+At commit 984d5dd ``make signoff`` builds and signs off release 1.0. At
+commit 4abfe56 it builds release 1.0's tile and top, applies the ECO and
+signs off the tile and both tops, and ``make gds-eco1`` builds release
+1.1's top up to its GDS without the sign-off runs. At commit 84bedf7
+``make signoff`` builds and signs off release 1.2, and ``make handoff``
+gathers its hand-off set. At commit 750b729 ``make signoff`` builds release
+1.2's tile and top, applies release 1.3's patch and ECO and signs off the
+tile and both tops. ``make gds-eco2`` builds release 1.3's top alone, and
+``make handoff-eco2`` and ``make handoff-check-eco2`` gather and load its
+hand-off set.
+

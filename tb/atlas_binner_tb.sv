@@ -22,12 +22,13 @@ module atlas_binner_tb;
   localparam logic [11:0] POOL_LIMIT_ADDRESS    = 12'h008;
   localparam logic [11:0] DISCARD_COUNT_ADDRESS = 12'h00C;
   localparam logic [11:0] FRAME_COUNT_ADDRESS   = 12'h010;
-  localparam logic [31:0] ID_VALUE              = 32'h5341_4201;
+  localparam logic [31:0] ID_VALUE              = 32'h5341_4202;
   localparam logic [31:0] POOL_LIMIT_RESET      = 32'h0000_4000;
 
-  localparam logic [31:0] STATUS_BUSY      = 32'h1;
-  localparam logic [31:0] STATUS_OVERFLOW  = 32'h2;
-  localparam logic [31:0] STATUS_FRAME_END = 32'h8;
+  localparam logic [31:0] STATUS_BUSY       = 32'h1;
+  localparam logic [31:0] STATUS_OVERFLOW   = 32'h2;
+  localparam logic [31:0] STATUS_FRAME_END  = 32'h8;
+  localparam logic [31:0] STATUS_FRAME_DONE = 32'h10;
 
   localparam logic [2:0] OKAY    = 3'd0;
   localparam logic [2:0] SLVERR  = 3'd2;
@@ -332,6 +333,82 @@ module atlas_binner_tb;
     end
   end
 
+  // ===========================================================================
+  // STATUS.frame_done
+  // ===========================================================================
+
+  // The flag is followed from the ports alone, because the sign-off bench
+  // may not reach inside the design. A frame-end beat accepted at clk edge E
+  // sets it at E + 1. A full-strobe STATUS write with bit 4 set, accepted at
+  // the axi_clk edge A, clears it at A + 1 unless a set falls there too. The
+  // core reset clears it from the second edge after rst_n is first sampled
+  // low. A STATUS read accepted at A returns the flag as it stands after A.
+  logic       done_model = 1'bx;
+  logic       beat_before = 0;
+  logic       clear_before = 0;
+  logic [1:0] core_low_before = 0;
+  int         frame_end_beats = 0;
+  longint     beat_cycle = -1;
+  longint     core_fall_cycle = -1;
+  longint     write_accept_cycle = -1;
+  longint     read_accept_cycle = -1;
+  logic       status_read_open = 0;
+  logic       status_read_expected = 0;
+  longint     status_read_cycle = 0;
+
+  always @(posedge clk) begin
+    logic beat;
+
+    // flag after this edge
+    if (core_low_before[1])
+      done_model = 0;
+    else if (beat_before)
+      done_model = 1;
+    else if (clear_before)
+      done_model = 0;
+
+    beat = chunk_valid === 1'b1 && chunk_ready === 1'b1 && chunk_data[190] === 1'b1;
+    if (beat) begin
+      frame_end_beats++;
+      beat_cycle = cycle;
+    end
+    beat_before  = beat;
+    clear_before = 0;
+    if (rst_n !== 1'b1 && !core_low_before[0])
+      core_fall_cycle = cycle;
+    core_low_before = {core_low_before[0], rst_n !== 1'b1};
+
+    if (axi_clk === 1'b1) begin
+
+      // read taken at this edge
+      if (axi_rst_n !== 1'b1)
+        status_read_open = 0;
+      else if (status_read_open && s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        status_read_open = 0;
+        if (judged && s_axi_rresp === 2'b00 && status_read_expected !== 1'bx) begin
+          if (s_axi_rdata[4] !== status_read_expected)
+            report($sformatf("STATUS read accepted in cycle %0d gave frame_done %b, expected %b",
+                             status_read_cycle, s_axi_rdata[4], status_read_expected));
+          if (s_axi_rdata[31:5] !== 27'd0 || s_axi_rdata[2] !== 1'b0)
+            report($sformatf("STATUS read accepted in cycle %0d gave reserved bits in 0x%08h",
+                             status_read_cycle, s_axi_rdata));
+        end
+      end
+
+      // accesses accepted at this edge
+      if (s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wvalid && s_axi_wready === 1'b1) begin
+        write_accept_cycle = cycle;
+        clear_before = s_axi_awaddr[11:2] == 10'd1 && s_axi_wstrb == 4'hF && s_axi_wdata[4];
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        read_accept_cycle    = cycle;
+        status_read_open     = s_axi_araddr[11:2] == 10'd1;
+        status_read_expected = done_model;
+        status_read_cycle    = cycle;
+      end
+    end
+  end
+
 
   // ===========================================================================
   // Watchdog
@@ -371,6 +448,7 @@ module atlas_binner_tb;
   localparam int READY_RANDOM  = 1;
   localparam int READY_STRETCH = 2;
   localparam int READY_PACED   = 3;
+  localparam int READY_HELD    = 4;
 
   int chunk_pattern = READY_ALWAYS;
   int chunk_stall = 0;
@@ -410,6 +488,9 @@ module atlas_binner_tb;
       // high once every 2 to 9 cycles, the pace changing every 128 cycles
       READY_PACED:
         chunk_ready <= cycle % (2 + (cycle / 128) % 8) == 0;
+
+      // driven by the task that holds a frame-end beat
+      READY_HELD: ;
 
       default:
         chunk_ready <= 1;
@@ -560,6 +641,9 @@ module atlas_binner_tb;
 
   int     accepted = 0;
   realtime case_end_ns = 0;
+  logic   poll_status = 0;
+  logic   watching = 0;
+  logic   settle_last_frame = 1;
   longint first_accept = 0;
   longint last_accept = 0;
   logic   stop_traffic = 0;
@@ -591,17 +675,21 @@ module atlas_binner_tb;
     end
   endtask
 
+  task automatic disable_lights();
+    for (int light = 0; light < 8; light++)
+      if (light_shadow[10 * light + 3][31]) begin
+        u_axi.write_ok(light_address(light, 3), 0);
+        light_shadow[10 * light + 3] = 0;
+      end
+  endtask
+
   // An end-of-frame primitive with every light disabled ends an empty frame,
   // so that a new POOL_LIMIT stands from the next frame on.
   task automatic start_frame_with_limit(logic [31:0] limit);
     longint accept_edge;
     int frame_ends = u_board.idle_frame_ends;
     int waited = 0;
-    for (int light = 0; light < 8; light++)
-      if (light_shadow[10 * light + 3][31]) begin
-        u_axi.write_ok(light_address(light, 3), 0);
-        light_shadow[10 * light + 3] = 0;
-      end
+    disable_lights();
     u_axi.write_ok(POOL_LIMIT_ADDRESS, limit);
     written_limit = limit;
     send({1'b1, 238'd0}, 1, accept_edge);
@@ -650,8 +738,9 @@ module atlas_binner_tb;
     end
   endtask
 
-  // Sent and discarded chunks of a frame that may run out of indices
-  task automatic check_discards(int f);
+  // Sent and discarded chunks of a frame that may run out of indices. The
+  // STATUS write clears the given bits.
+  task automatic check_discards(int f, logic [31:0] clear_bits = STATUS_OVERFLOW);
     logic [31:0] discarded;
     logic [31:0] status;
     int expected_chunks = u_board.frame_chunks[f];
@@ -671,9 +760,44 @@ module atlas_binner_tb;
     if (status[1] !== (discarded != 0))
       report($sformatf("frame %0d: STATUS.overflow %0b with %0d discarded", f, status[1], discarded));
     u_axi.write_ok(DISCARD_COUNT_ADDRESS, 32'h1234);
-    u_axi.write_ok(STATUS_ADDRESS, STATUS_OVERFLOW);
+    u_axi.write_ok(STATUS_ADDRESS, clear_bits);
     u_axi.read_expect(DISCARD_COUNT_ADDRESS, 0);
-    u_axi.read_expect(STATUS_ADDRESS, 0, STATUS_OVERFLOW);
+    u_axi.read_expect(STATUS_ADDRESS, 0, clear_bits);
+  endtask
+
+  // Clears STATUS.frame_done after each frame end of the running case and
+  // polls STATUS until the next one, so that every frame end is seen to set
+  // the flag from 0 and the flag is seen low while each flush runs. The
+  // last frame's flag is left set for the case's final check.
+  task automatic watch_frame_ends();
+    logic [31:0] status;
+    int          frames = u_board.frame_total;
+    int          first_beat = frame_end_beats;
+    int          sets = 0;
+    int          flush_polls = 0;
+    int          flush_total = 0;
+
+    while (sets < frames && !stop_traffic) begin
+      u_axi.read_ok(STATUS_ADDRESS, status);
+      if (status[4] === 1'b1 || (frame_end_beats - first_beat > sets && read_accept_cycle > beat_cycle + 1)) begin
+        if (status[4] !== 1'b1)
+          report($sformatf("frame %0d: STATUS.frame_done still 0 after the frame-end beat in cycle %0d", sets, beat_cycle));
+        if (flush_polls == 0)
+          report($sformatf("frame %0d: no read of STATUS saw the flush with frame_done 0", sets));
+        sets++;
+        flush_polls = 0;
+        if (sets < frames)
+          u_axi.write_ok(STATUS_ADDRESS, STATUS_FRAME_DONE);
+      end else if (status[3] === 1'b1 && status[0] === 1'b1) begin
+        flush_polls++;
+        flush_total++;
+      end
+    end
+    if (!stop_traffic && frame_end_beats - first_beat != frames)
+      report($sformatf("%0d frame-end beats while the flag was seen set %0d times", frame_end_beats - first_beat, sets));
+    $display("frame_done: set from 0 at %0d of %0d frame ends, read 0 in %0d reads during the flushes",
+             sets, frame_end_beats - first_beat, flush_total);
+    watching = 0;
   endtask
 
   // Plays one case from its folder and checks every list of every frame.
@@ -700,6 +824,10 @@ module atlas_binner_tb;
       u_axi.write_ok(DISCARD_COUNT_ADDRESS, 0);
       u_axi.write_ok(STATUS_ADDRESS, STATUS_OVERFLOW);
     end
+
+    // Frames before the case, empty ones included, leave STATUS.frame_done
+    // set, so it is cleared for the case's own frame ends.
+    u_axi.write_ok(STATUS_ADDRESS, STATUS_FRAME_DONE);
     if (u_board.frame_total > 1 && frame_limit[1] != int'(written_limit)) begin
       u_axi.write_ok(POOL_LIMIT_ADDRESS, frame_limit[1]);
       written_limit = frame_limit[1];
@@ -707,6 +835,12 @@ module atlas_binner_tb;
 
     accepted = 0;
     u_board.arm();
+    if (poll_status) begin
+      watching = 1;
+      fork
+        watch_frame_ends();
+      join_none
+    end
     for (int i = 0; i < u_board.prim_total && !stop_traffic; i++) begin
       bit measured = mode == ONE_BY_ONE && has_marks && marks[i][0];
 
@@ -776,12 +910,15 @@ module atlas_binner_tb;
     case_end_ns = $realtime;
     frames_since_reset += u_board.frame_total;
     standing_limit = written_limit;
-    if (u_board.frame_may_discard[u_board.frame_total - 1])
+    while (watching)
+      @(negedge clk);
+    if (settle_last_frame && u_board.frame_may_discard[u_board.frame_total - 1])
       check_discards(u_board.frame_total - 1);
 
     // final state
     u_axi.read_expect(FRAME_COUNT_ADDRESS, frames_since_reset);
-    u_axi.read_expect(STATUS_ADDRESS, 0);
+    if (settle_last_frame)
+      u_axi.read_expect(STATUS_ADDRESS, STATUS_FRAME_DONE);
     $display("case %s: %0d primitives, %0d frames, %0d chunks expected, %0d cycles from first to last acceptance",
              name, u_board.prim_total, u_board.frame_total, u_board.chunk_total, last_accept - first_accept);
     if (worst >= 0)
@@ -1291,6 +1428,274 @@ module atlas_binner_tb;
   endtask
 
   // ===========================================================================
+  // Frame done tests
+  // ===========================================================================
+
+  // What meets a held frame-end beat
+  localparam int BEAT_ALONE      = 0;
+  localparam int BEAT_READ       = 1;
+  localparam int BEAT_CLEAR      = 2;
+  localparam int BEAT_AXI_RESET  = 3;
+  localparam int BEAT_CORE_RESET = 4;
+
+  task automatic release_beat();
+    chunk_ready <= 1;
+    @(negedge clk);
+    chunk_ready <= 0;
+  endtask
+
+  // Ends a frame of one end-of-frame primitive, with every light disabled,
+  // and holds its frame-end beat at the chunk port. The beat is then let
+  // through alone, offset clk edges after the acceptance edge of a STATUS
+  // read or clear, inside an AXI4-Lite reset, or at the first edge of a
+  // core reset. After a reset, data is the first access's read of STATUS.
+  task automatic held_frame_end(int meeting, int offset, output logic [31:0] data);
+    longint     accept_edge;
+    longint     access_edge;
+    logic [2:0] result;
+    int         frame_ends = u_board.idle_frame_ends;
+    int         waited = 0;
+
+    data = 0;
+    chunk_pattern = READY_HELD;
+    chunk_ready <= 0;
+    send({1'b1, 238'd0}, 1, accept_edge);
+    while (!(chunk_valid === 1'b1 && chunk_data[190] === 1'b1) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (chunk_valid !== 1'b1) begin
+      report("no frame-end beat for a frame of one end-of-frame primitive");
+      chunk_pattern = READY_ALWAYS;
+      return;
+    end
+
+    case (meeting)
+      BEAT_READ, BEAT_CLEAR: begin
+        fork
+          if (meeting == BEAT_READ)
+            u_axi.read(STATUS_ADDRESS, data, result);
+          else
+            u_axi.write(STATUS_ADDRESS, STATUS_FRAME_DONE, 4'hF, result);
+          // The ready rises at an axi_clk edge, and the access is accepted
+          // at the next one, two clk edges later.
+          begin
+            do
+              @(negedge clk);
+            while ((meeting == BEAT_READ ? s_axi_arready : s_axi_awready) !== 1'b1);
+            repeat (offset + 1) @(negedge clk);
+            release_beat();
+          end
+        join
+        expect_result("STATUS access beside a held frame-end beat", result, OKAY);
+        access_edge = meeting == BEAT_READ ? read_accept_cycle : write_accept_cycle;
+        if (beat_cycle - access_edge != offset)
+          report($sformatf("frame-end beat at edge %0d and STATUS %s accepted at edge %0d, %0d apart instead of %0d",
+                           beat_cycle, meeting == BEAT_READ ? "read" : "write", access_edge,
+                           beat_cycle - access_edge, offset));
+        $display("frame_done: STATUS %s accepted at edge %0d, frame-end beat at edge %0d",
+                 meeting == BEAT_READ ? "read" : "clear", access_edge, beat_cycle);
+      end
+
+      BEAT_AXI_RESET: begin
+        fork
+          pulse_axi_reset();
+          begin
+            @(negedge clk);
+            release_beat();
+            if (axi_rst_n !== 1'b0)
+              report("the frame-end beat left outside the AXI4-Lite reset");
+          end
+        join
+        u_axi.read(STATUS_ADDRESS, data, result);
+        expect_result("first read of STATUS after axi_rst_n", result, OKAY);
+      end
+
+      // The beat is accepted at the first edge that samples rst_n low, so
+      // it counts as made before the reset.
+      BEAT_CORE_RESET: begin
+        chunk_ready <= 1;
+        fork
+          pulse_core_reset();
+          begin
+            @(negedge clk);
+            chunk_ready <= 0;
+          end
+        join
+        u_axi.read(STATUS_ADDRESS, data, result);
+        expect_result("first read of STATUS after rst_n", result, OKAY);
+        if (beat_cycle != core_fall_cycle)
+          report($sformatf("frame-end beat at edge %0d, rst_n first sampled low at edge %0d", beat_cycle, core_fall_cycle));
+        $display("frame_done: frame-end beat at edge %0d, rst_n first sampled low at edge %0d", beat_cycle, core_fall_cycle);
+      end
+
+      default:
+        release_beat();
+    endcase
+
+    chunk_pattern = READY_ALWAYS;
+    wait_ready();
+    if (meeting != BEAT_CORE_RESET) begin
+      frames_since_reset++;
+      if (u_board.idle_frame_ends != frame_ends + 1)
+        report("the held frame-end beat was not seen at the chunk port");
+    end
+  endtask
+
+  // A reset in the fourth frame of the eof case, whose first three frame
+  // ends have set the flag. The first access after the reset reads STATUS.
+  task automatic reset_in_frame(int kind);
+    logic [31:0] status;
+    logic [2:0]  result;
+    int          beats;
+
+    stop_traffic = 0;
+    accepted = 0;
+    u_board.disarm();
+    fork
+      play("eof", BACK_TO_BACK);
+      begin
+        while (!u_board.armed)
+          @(negedge clk);
+        wait_accepted(73);
+        if (u_board.frame != 3 || done_model !== 1'b1)
+          report($sformatf("%s: in frame %0d with frame_done %b, expected frame 3 with the flag set",
+                           kind_name(kind), u_board.frame, done_model));
+        beats = frame_end_beats;
+        fork
+          pulse_reset(kind);
+          begin
+            @(posedge clk);
+            @(negedge clk);
+            if (kind != AXI) begin
+              stop_traffic = 1;
+              u_board.disarm();
+            end
+          end
+        join
+        u_axi.read(STATUS_ADDRESS, status, result);
+        $display("frame_done: %s in frame %0d, first read of STATUS 0x%08h", kind_name(kind), u_board.frame, status);
+        if (frame_end_beats != beats)
+          report($sformatf("%s: a frame ended before the first read of STATUS", kind_name(kind)));
+        if (kind == AXI) begin
+          if (result !== OKAY || status[4] !== 1'b1)
+            report($sformatf("first read of STATUS after axi_rst_n: result %0d data 0x%08h, expected frame_done 1",
+                             result, status));
+        end else if (result !== OKAY || status !== 0)
+          report($sformatf("first read of STATUS after %s: result %0d data 0x%08h, expected 0",
+                           kind_name(kind), result, status));
+      end
+    join
+    prim_valid <= 0;
+    if (kind != AXI) begin
+      stop_traffic = 0;
+      wait_ready();
+      check_reset_values(0);
+    end
+  endtask
+
+  task automatic expect_status(string what, logic [31:0] data, logic [31:0] expected);
+    if (data !== expected)
+      report($sformatf("%s: STATUS 0x%08h, expected 0x%08h", what, data, expected));
+  endtask
+
+  task automatic run_frame_done();
+    logic [31:0] data;
+    logic [2:0]  result;
+
+    check_reset_values(0);
+
+    // a frame of one end-of-frame primitive, read at the beat's edge and
+    // at the edge after it
+    held_frame_end(BEAT_READ, 0, data);
+    expect_status("read accepted at the frame-end beat", data, STATUS_FRAME_END);
+    u_axi.read_expect(STATUS_ADDRESS, STATUS_FRAME_DONE);
+    u_axi.read_expect(FRAME_COUNT_ADDRESS, 1);
+    u_axi.write_ok(STATUS_ADDRESS, STATUS_FRAME_DONE);
+    u_axi.read_expect(STATUS_ADDRESS, 0);
+    held_frame_end(BEAT_READ, -1, data);
+    expect_status("read accepted one edge after the frame-end beat", data, STATUS_FRAME_END | STATUS_FRAME_DONE);
+    u_axi.read_expect(STATUS_ADDRESS, STATUS_FRAME_DONE);
+
+    // a clear at the set's edge, one edge after it and one edge before it
+    held_frame_end(BEAT_CLEAR, 0, data);
+    u_axi.read_expect(STATUS_ADDRESS, STATUS_FRAME_DONE);
+    held_frame_end(BEAT_CLEAR, -1, data);
+    u_axi.read_expect(STATUS_ADDRESS, 0);
+    held_frame_end(BEAT_CLEAR, 1, data);
+    u_axi.read_expect(STATUS_ADDRESS, STATUS_FRAME_DONE);
+
+    // writes that leave the flag set
+    u_axi.write_ok(STATUS_ADDRESS, 0);
+    u_axi.read_expect(STATUS_ADDRESS, STATUS_FRAME_DONE);
+    u_axi.write_ok(STATUS_ADDRESS, ~STATUS_FRAME_DONE);
+    u_axi.read_expect(STATUS_ADDRESS, STATUS_FRAME_DONE);
+    u_axi.write(STATUS_ADDRESS, STATUS_FRAME_DONE, 4'h1, result);
+    expect_result("STATUS write with strobe 0x1", result, SLVERR);
+    u_axi.read_expect(STATUS_ADDRESS, STATUS_FRAME_DONE);
+    u_axi.write_ok(ID_ADDRESS, 32'hFFFF_FFFF);
+    u_axi.write_ok(POOL_LIMIT_ADDRESS, POOL_LIMIT_RESET | STATUS_FRAME_DONE);
+    u_axi.write_ok(POOL_LIMIT_ADDRESS, POOL_LIMIT_RESET);
+    u_axi.write_ok(DISCARD_COUNT_ADDRESS, STATUS_FRAME_DONE);
+    u_axi.write_ok(FRAME_COUNT_ADDRESS, 32'hFFFF_FFFF);
+    u_axi.write_ok(light_address(0, 1), STATUS_FRAME_DONE);
+    u_axi.write_ok(light_address(0, 1), 0);
+    u_axi.write(12'h024, 32'hFFFF_FFFF, 4'hF, result);
+    expect_result("write of 0x024", result, SLVERR);
+    u_axi.read_expect(STATUS_ADDRESS, STATUS_FRAME_DONE);
+
+    // a write of 1 clears, with the low address bits ignored
+    u_axi.write_ok(STATUS_ADDRESS | 12'h3, STATUS_FRAME_DONE);
+    u_axi.read_expect(STATUS_ADDRESS, 0);
+    u_axi.read_expect(FRAME_COUNT_ADDRESS, frames_since_reset);
+
+    // every frame end of the eof case, back to back
+    poll_status = 1;
+    play("eof", BACK_TO_BACK);
+    poll_status = 0;
+
+    // overflow and frame_done, cleared apart and then together
+    settle_last_frame = 0;
+    play("frame_reuse", BACK_TO_BACK);
+    settle_last_frame = 1;
+    u_axi.read_expect(STATUS_ADDRESS, STATUS_OVERFLOW | STATUS_FRAME_DONE);
+    u_axi.write_ok(STATUS_ADDRESS, STATUS_FRAME_DONE);
+    u_axi.read_expect(STATUS_ADDRESS, STATUS_OVERFLOW);
+    disable_lights();
+    held_frame_end(BEAT_ALONE, 0, data);
+    u_axi.read_expect(STATUS_ADDRESS, STATUS_OVERFLOW | STATUS_FRAME_DONE);
+    check_discards(u_board.frame_total - 1, STATUS_OVERFLOW | STATUS_FRAME_DONE);
+    u_axi.read_expect(STATUS_ADDRESS, 0);
+    u_axi.read_expect(FRAME_COUNT_ADDRESS, frames_since_reset);
+
+    // each reset alone in mid-frame, then both at their minimum lengths
+    reset_in_frame(AXI);
+    reset_in_frame(CORE);
+    reset_in_frame(BOTH);
+
+    // a frame end inside an AXI4-Lite reset is kept
+    held_frame_end(BEAT_AXI_RESET, 0, data);
+    expect_status("first read after an AXI4-Lite reset with a frame end inside it", data, STATUS_FRAME_DONE);
+    u_axi.read_expect(FRAME_COUNT_ADDRESS, 1);
+
+    // a frame end at the first edge of a core reset is cleared with it
+    u_axi.write_ok(STATUS_ADDRESS, STATUS_FRAME_DONE);
+    u_axi.read_expect(STATUS_ADDRESS, 0);
+    held_frame_end(BEAT_CORE_RESET, 0, data);
+    expect_status("first read after a core reset that met a frame end", data, 0);
+    check_reset_values(0);
+
+    // both resets with no traffic and the flag set
+    held_frame_end(BEAT_ALONE, 0, data);
+    u_axi.read_expect(STATUS_ADDRESS, STATUS_FRAME_DONE);
+    pulse_both_resets();
+    u_axi.read_ok(STATUS_ADDRESS, data);
+    expect_status("first read after both resets", data, 0);
+    wait_ready();
+    check_reset_values(0);
+  endtask
+
+  // ===========================================================================
   // Runs
   // ===========================================================================
 
@@ -1351,6 +1756,8 @@ module atlas_binner_tb;
         play("manyface", BACK_TO_BACK);
       "geometry":
         play("geometry", BACK_TO_BACK);
+      "frame_done":
+        run_frame_done();
       "random": begin
         chunk_pattern = READY_RANDOM;
         play($sformatf("random%0d", seed), RANDOM_GAPS);

@@ -17,11 +17,12 @@ BENCH_PERIOD  ?= 0.88889
 BENCH_CASES   ?= tests/cases
 BENCH_SEED    ?= 1
 
-# The twelve runs, one plusargs entry each, with + written as @ and the
-# space as a comma, so that make can iterate over them
+# The thirteen runs, one plusargs entry each, with + written as @ and the
+# space as a comma, so that make can iterate over them. Sign-off's list
+# takes twelve and carries the frame-done run in place of the eof run.
 BENCH_RUNS    ?= @test=workload @test=throughput @test=tile_rate @test=latency \
                  @test=reset @test=axi @test=eof @test=overflow @test=manyface \
-                 @test=random,@seed=1 @test=geometry @test=random,@seed=2
+                 @test=random,@seed=1 @test=geometry @test=random,@seed=2 @test=frame_done
 
 # Registers and memories start from random values, as in gate simulation
 BENCH_VFLAGS  := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \

@@ -15,9 +15,11 @@ module reset_check_tb;
   localparam int WAIT_LIMIT   = 4000;
 
   localparam logic [11:0] ID_ADDRESS            = 12'h000;
+  localparam logic [11:0] STATUS_ADDRESS        = 12'h004;
   localparam logic [11:0] DISCARD_COUNT_ADDRESS = 12'h00C;
   localparam logic [11:0] FRAME_COUNT_ADDRESS   = 12'h010;
-  localparam logic [31:0] ID_VALUE              = 32'h5341_4201;
+  localparam logic [31:0] ID_VALUE              = 32'h5341_4202;
+  localparam logic [31:0] STATUS_FRAME_DONE     = 32'h0000_0010;
 
   // ===========================================================================
   // Clocks
@@ -394,19 +396,29 @@ module reset_check_tb;
     checking <= 1;
     idle_window();
     axi_read(ID_ADDRESS, ID_VALUE);
+
+    // STATUS.frame_done has no reset pin in the layout, so STATUS must
+    // read a known 0 after each core reset.
+    axi_read(STATUS_ADDRESS, 32'd0);
     axi_write(DISCARD_COUNT_ADDRESS, 32'd0);
     end_frame();
     axi_read(FRAME_COUNT_ADDRESS, 32'd1);
+    axi_read(STATUS_ADDRESS, STATUS_FRAME_DONE);
 
     core_reset();
     idle_window();
+    axi_read(STATUS_ADDRESS, 32'd0);
     axi_read(FRAME_COUNT_ADDRESS, 32'd0);
+    end_frame();
+    axi_read(STATUS_ADDRESS, STATUS_FRAME_DONE);
     axi_read(ID_ADDRESS, ID_VALUE);
 
-    // The read data of ID is not 0, so the reset alone must clear it
+    // The read data of ID is not 0, so the reset alone must clear it. The
+    // reset alone keeps STATUS.frame_done.
     axi_reset();
     idle_window();
     axi_read(ID_ADDRESS, ID_VALUE);
+    axi_read(STATUS_ADDRESS, STATUS_FRAME_DONE);
 
     $display("cycles    %0d checked, %0d unknown samples, %0d cycles with a response code or read data not OKAY and 0 after an AXI4-Lite reset",
              checked_cycles, unknown_samples, cleared_errors);
