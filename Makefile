@@ -14,6 +14,11 @@ include tools/tools.mk
 
 export PROJECT_ROOT FLOW_HOME PLATFORM_DIR
 
+# The 1.2 GHz speed grade's sign-off configurations, which also name their
+# run folders under build/signoff
+TILE_SIGNOFF   := shadow_tile_1200
+TOP_SIGNOFF    := atlas_binner_1200
+
 STAMP          = scripts/input_stamp.sh
 FORCE:
 
@@ -44,7 +49,7 @@ TILE_PLACE     := flow/common/scan_stitch.tcl flow/common/post_global_place.tcl 
 TILE_CTS       := $(addprefix flow/common/,clock_tree_prepare.tcl clock_tree_wires.tcl clock_gate_sizing.tcl \
                                    post_clock_tree.tcl scan_reorder.tcl)
 TILE_GROUTE    := flow/common/route_repair.tcl
-TILE_ECO       := flow/common/routed_hold.tcl flow/common/eco_round.tcl $(TILE_SDC)
+TILE_ECO       := flow/common/routed_hold.tcl flow/common/eco_round.tcl flow/common/open_extraction.tcl $(TILE_SDC)
 TILE_FINAL     := $(TILE)/final
 
 # Weak cells as in the platform, flops without a rising-edge scan twin, and
@@ -121,7 +126,7 @@ $(TILE)/placed.def: $(TILE)/place.odb scripts/write_def.tcl
 	DESIGN_ODB=$(TILE)/place.odb DESIGN_DEF=$@ $(call pnr_script,scripts/write_def.tcl,$(TILE)/write_def.log)
 
 early-tile: $(TILE)/placed.def
-	signoff run signoff/shadow_tile.toml --early $(TILE)/placed.def
+	signoff run signoff/$(TILE_SIGNOFF).toml --early $(TILE)/placed.def
 
 # -----------------------------------------------------------------------------
 # Shadow tile: timing of each stage
@@ -141,16 +146,16 @@ endef
 
 TILE_MODES_SDC := constraints/shadow_tile.func.sdc constraints/shadow_tile.scan_shift.sdc
 
-$(TILE)/timing/place/summary.txt: $(TILE)/place.odb scripts/stage_timing.tcl $(TILE_MODES_SDC)
+$(TILE)/timing/place/summary.txt: $(TILE)/place.odb scripts/stage_timing.tcl flow/common/open_extraction.tcl $(TILE_MODES_SDC)
 	$(call tile_timing,$(TILE)/place.odb,placement,0,$(TILE)/timing/place)
 
-$(TILE)/timing/cts/summary.txt: $(TILE)/cts.odb scripts/stage_timing.tcl $(TILE_MODES_SDC)
+$(TILE)/timing/cts/summary.txt: $(TILE)/cts.odb scripts/stage_timing.tcl flow/common/open_extraction.tcl $(TILE_MODES_SDC)
 	$(call tile_timing,$(TILE)/cts.odb,placement,1,$(TILE)/timing/cts)
 
-$(TILE)/timing/groute/summary.txt: $(TILE)/groute.odb scripts/stage_timing.tcl $(TILE_MODES_SDC)
+$(TILE)/timing/groute/summary.txt: $(TILE)/groute.odb scripts/stage_timing.tcl flow/common/open_extraction.tcl $(TILE_MODES_SDC)
 	$(call tile_timing,$(TILE)/groute.odb,global_routing,1,$(TILE)/timing/groute)
 
-$(TILE)/timing/final/summary.txt: $(TILE_FINAL)/shadow_tile.odb scripts/stage_timing.tcl $(TILE_MODES_SDC)
+$(TILE)/timing/final/summary.txt: $(TILE_FINAL)/shadow_tile.odb scripts/stage_timing.tcl flow/common/open_extraction.tcl $(TILE_MODES_SDC)
 	$(call tile_timing,$(TILE_FINAL)/shadow_tile.odb,extracted,1,$(TILE)/timing/final)
 
 # -----------------------------------------------------------------------------
@@ -254,13 +259,13 @@ $(TILE_FINAL)/shadow_tile.gds &: $(STAMPS)/gds-tile
 .PHONY: views-tile
 views-tile: $(TILE)/views/shadow_tile.lef $(TILE)/views/shadow_tile_fast.lib $(TILE)/views/shadow_tile_typical.lib
 
-$(TILE)/views/shadow_tile.lef $(TILE)/views/shadow_tile_slow.lib &: $(TILE_FINAL)/shadow_tile.odb scripts/tile_views.tcl $(TILE_SDC)
+$(TILE)/views/shadow_tile.lef $(TILE)/views/shadow_tile_slow.lib &: $(TILE_FINAL)/shadow_tile.odb scripts/tile_views.tcl flow/common/open_extraction.tcl $(TILE_SDC)
 	@mkdir -p $(TILE)/views
 	DESIGN_ODB=$(TILE_FINAL)/shadow_tile.odb DESIGN_SDC=$(TILE_SDC) VIEW_CORNER=slow VIEW_PARASITICS=extracted \
 	VIEW_LIB=$(TILE)/views/shadow_tile_slow.lib VIEW_LEF=$(TILE)/views/shadow_tile.lef \
 	$(call pnr_script,scripts/tile_views.tcl,$(TILE)/views/slow.log)
 
-$(TILE)/views/shadow_tile_%.lib: $(TILE_FINAL)/shadow_tile.odb scripts/tile_views.tcl $(TILE_SDC)
+$(TILE)/views/shadow_tile_%.lib: $(TILE_FINAL)/shadow_tile.odb scripts/tile_views.tcl flow/common/open_extraction.tcl $(TILE_SDC)
 	@mkdir -p $(TILE)/views
 	DESIGN_ODB=$(TILE_FINAL)/shadow_tile.odb DESIGN_SDC=$(TILE_SDC) VIEW_CORNER=$* VIEW_PARASITICS=extracted \
 	VIEW_LIB=$@ $(call pnr_script,scripts/tile_views.tcl,$(TILE)/views/$*.log)
@@ -337,6 +342,7 @@ flow-checks-tile: $(TILE)/place.odb
 check-floorplan-tile: $(TILE)/placed.def
 	DESIGN_DEF=$(TILE)/placed.def FLOW_CONFIG=flow/shadow_tile/config.mk \
 	PIN_ORDER=flow/shadow_tile/pin_order.txt SYNTH_RESULTS=$(TILE)/synth/results.txt CHECK_BREAK=$(CHECK_BREAK) \
+	START_UTILIZATION=$(START_UTILIZATION) \
 	$(call pnr_script,scripts/check_floorplan.tcl,$(TILE)/check_floorplan.log) \
 	    || (grep -h "^FAIL\|check_floorplan" $(TILE)/check_floorplan.log; exit 1)
 	@grep -h "^FAIL\|check_floorplan" $(TILE)/check_floorplan.log
@@ -378,11 +384,11 @@ ci:
 ci-signoff: ci-signoff-tile ci-signoff-top
 
 ci-signoff-tile:
-	signoff run signoff/shadow_tile.toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(TILE_SIGNOFF).toml --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci_shadow_tile -j $(CI_TILE_CORES)
 
 ci-signoff-top:
-	signoff run signoff/atlas_binner.toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(TOP_SIGNOFF).toml --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci_atlas_binner -j $(CI_TOP_CORES)
 
 # The flows share the tile's build, so their steps run one after another.
@@ -402,7 +408,7 @@ ci-model:
 # The top's constraints on its synthesized netlist, with the tile by its views
 ci-top: views-tile
 	$(MAKE) --no-print-directory synth-top
-	signoff run signoff/atlas_binner.toml --early $(BUILD)/atlas_binner/synth/atlas_binner.v \
+	signoff run signoff/$(TOP_SIGNOFF).toml --early $(BUILD)/atlas_binner/synth/atlas_binner.v \
 	    --out $(BUILD)/signoff/early_atlas_binner
 
 # -----------------------------------------------------------------------------
@@ -439,7 +445,7 @@ endif
 # checks follow, each a target that OWN_CHECKS names. Every step runs even when one
 # before it failed, and the target fails at the end if any did.
 SIGNOFF_STEPS   = signoff-tile signoff-top $(OWN_CHECKS) $(OWN_REPORTS)
-SIGNOFF_LEVELS  = shadow_tile atlas_binner
+SIGNOFF_LEVELS  = $(TILE_SIGNOFF) $(TOP_SIGNOFF)
 
 .PHONY: signoff signoff-tile signoff-top
 signoff:
@@ -459,10 +465,10 @@ signoff:
 SIGNOFF_ARGS   ?=
 
 signoff-tile: gds-tile views-tile
-	signoff run signoff/shadow_tile.toml --out $(BUILD)/signoff/shadow_tile -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/$(TILE_SIGNOFF).toml --out $(BUILD)/signoff/$(TILE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-top: gds-top
-	signoff run signoff/atlas_binner.toml --out $(BUILD)/signoff/atlas_binner -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP_SIGNOFF).toml --out $(BUILD)/signoff/$(TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # -----------------------------------------------------------------------------
 # Simulation and models

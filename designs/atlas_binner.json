@@ -25,13 +25,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.88889,
-      "target_ns": 0.88889
+      "period_ns": 0.83333,
+      "target_ns": 0.83333
     },
     {
       "port": "axi_clk",
-      "period_ns": 1.77778,
-      "target_ns": 1.77778
+      "period_ns": 1.66666,
+      "target_ns": 1.66666
     }
   ],
   "reset": {

@@ -2,7 +2,8 @@
 # check_floorplan.tcl : holds a placed tile to its floorplan and scan
 # =============================================================================
 
-# Environment: DESIGN_DEF, FLOW_CONFIG, PIN_ORDER, SYNTH_RESULTS, PLATFORM_DIR.
+# Environment: DESIGN_DEF, FLOW_CONFIG, PIN_ORDER, SYNTH_RESULTS,
+# START_UTILIZATION (percent), PLATFORM_DIR.
 # CHECK_BREAK=pin moves one pin to the north edge first, to see a failure.
 
 set platform $::env(PLATFORM_DIR)
@@ -44,11 +45,25 @@ if {[info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK) eq "pin"} {
 # Outline and utilization
 # -----------------------------------------------------------------------------
 
+# The strip is the outline that the flow sets, 5:1 within 5%
+proc microns_box {rect} {
+    upvar to_dbu to_dbu
+    return [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] { expr {double($value) / $to_dbu} }]
+}
+proc same_box {box wanted} {
+    foreach value $box goal $wanted { if {abs($value - $goal) > 0.001} { return 0 } }
+    return 1
+}
+set die_box  [microns_box $die]
+set core_box [microns_box $core]
+verdict [same_box $die_box [dict get $settings DIE_AREA]] die_area \
+    "die [format {%.3f %.3f %.3f %.3f} {*}$die_box] um against [dict get $settings DIE_AREA]"
+verdict [same_box $core_box [dict get $settings CORE_AREA]] core_area \
+    "core [format {%.3f %.3f %.3f %.3f} {*}$core_box] um against [dict get $settings CORE_AREA]"
 set aspect [expr {double([$die dx]) / [$die dy]}]
-set wanted [expr {1.0 / [dict get $settings CORE_ASPECT_RATIO]}]
-verdict [expr {abs($aspect - $wanted) <= 0.05 * $wanted}] outline \
-    [format "die %.2f x %.2f um, %.2f:1 against %.2f:1" \
-        [expr {double([$die dx]) / $to_dbu}] [expr {double([$die dy]) / $to_dbu}] $aspect $wanted]
+verdict [expr {abs($aspect - 5.0) <= 0.25}] outline \
+    [format "die %.2f x %.2f um, %.2f:1 against 5:1" \
+        [expr {double([$die dx]) / $to_dbu}] [expr {double([$die dy]) / $to_dbu}] $aspect]
 
 set synth_area 0.0
 set results [open $::env(SYNTH_RESULTS)]
@@ -56,7 +71,7 @@ regexp -line {^area\s+([0-9.]+)} [read $results] -> synth_area
 close $results
 set core_area  [expr {double([$core dx]) * [$core dy] / $to_dbu / $to_dbu}]
 set start      [expr {100.0 * $synth_area / $core_area}]
-set target     [dict get $settings CORE_UTILIZATION]
+set target     $::env(START_UTILIZATION)
 verdict [expr {abs($start - $target) <= 1.0}] utilization \
     [format "synthesized cells %.0f um2 fill %.1f%% of the core, target %s%%" $synth_area $start $target]
 

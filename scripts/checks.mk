@@ -9,8 +9,8 @@
 # fails.
 
 CHECKS         := $(BUILD)/checks
-SIGNOFF_TILE   := $(BUILD)/signoff/shadow_tile
-SIGNOFF_TOP    := $(BUILD)/signoff/atlas_binner
+SIGNOFF_TILE   := $(BUILD)/signoff/$(TILE_SIGNOFF)
+SIGNOFF_TOP    := $(BUILD)/signoff/$(TOP_SIGNOFF)
 
 OWN_CHECKS     += flat-timing vt-share-tile vt-share-top start-utilization-tile
 
@@ -19,12 +19,12 @@ OWN_CHECKS     += flat-timing vt-share-tile vt-share-top start-utilization-tile
 # -----------------------------------------------------------------------------
 
 # Both modes at SS and FF, each in a session of its own, from the netlists
-# and parasitics that sign-off exported at each level, held to the release's
-# margins of 20 ps of setup and 7 ps of hold. Every session runs,
+# and parasitics that sign-off exported at each level, held to the grade's
+# margins of 10 ps of setup and 7 ps of hold. Every session runs,
 # and the target fails at the end if one failed. CHECK_BREAK=spef or clock
 # writes into a folder of its own.
 FLAT           := $(CHECKS)/flat$(filter-out _none,_$(CHECK_BREAK))
-FLAT_SETUP_MIN ?= 20
+FLAT_SETUP_MIN ?= 10
 FLAT_HOLD_MIN  ?= 7
 
 .PHONY: flat-timing
@@ -85,23 +85,32 @@ start-utilization-tile:
 # Hold buffers of both routed levels
 # -----------------------------------------------------------------------------
 
-# A report, not a check: each level's hold buffers counted by the endpoint
-# that each repairs
-OWN_REPORTS    += hold-buffers-tile hold-buffers-top
+# Each level's hold buffers counted by the endpoint that each repairs, held
+# to the grade's bounds. CHECK_BREAK=hold_buffers sets the bound one under
+# the count in the session, to see it fail.
+OWN_CHECKS     += hold-buffers-tile hold-buffers-top
+HOLD_BUFFERS_TILE ?= 1000
+HOLD_BUFFERS_TOP  ?= 1900
 
 .PHONY: hold-buffers-tile
 hold-buffers-tile:
 	@mkdir -p $(CHECKS)
 	DESIGN_ODB=$(TILE_FINAL)/shadow_tile.odb REPORT=$(CHECKS)/hold_buffers_tile.txt \
-	$(call pnr_script,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_tile.log)
+	HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_TILE) CHECK_BREAK=$(CHECK_BREAK) \
+	$(call pnr_script,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_tile.log) \
+	    || (grep -h "Planted\|FLW-097" $(CHECKS)/hold_buffers_tile.log; exit 1)
 	@cat $(CHECKS)/hold_buffers_tile.txt
+	@grep -h "^hold_buffers" $(CHECKS)/hold_buffers_tile.log
 
 .PHONY: hold-buffers-top
 hold-buffers-top:
 	@mkdir -p $(CHECKS)
 	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb REPORT=$(CHECKS)/hold_buffers_top.txt \
-	$(call pnr_script,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_top.log)
+	HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_TOP) CHECK_BREAK=$(CHECK_BREAK) \
+	$(call pnr_script,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_top.log) \
+	    || (grep -h "Planted\|FLW-097" $(CHECKS)/hold_buffers_top.log; exit 1)
 	@cat $(CHECKS)/hold_buffers_top.txt
+	@grep -h "^hold_buffers" $(CHECKS)/hold_buffers_top.log
 
 # Hold buffers of each level by the cause of the worst hold path through
 # each, at FF on extracted wires; a report, not a check

@@ -48,7 +48,7 @@ signoff_figure = python3 -c 'import json, sys; figures = json.load(open(sys.argv
 # The SRAMs' power at full access rate, as the locked limits give it
 sram_power     = python3 -c 'import sys, tomllib; limits = tomllib.load(open(sys.argv[1], "rb")); \
                  print(" ".join(f"{name} {value}" for name, value in limits["power"]["macro_mw"].items()))' \
-                 signoff/atlas_binner.limits.toml
+                 signoff/$(TOP_SIGNOFF).limits.toml
 
 # -----------------------------------------------------------------------------
 # Activity of the peak workload
@@ -119,7 +119,7 @@ instance-ir: instance-activity
 	@for index in $(DROP_TILES); do for span in run window; do \
 	    echo "instance-ir: g_tile[$$index].u_tile over the $$span"; \
 	    DESIGN_ODB=$(TILE_FINAL)/shadow_tile.odb DESIGN_SDC=$(TILE_SDC) \
-	    PARASITICS=$(DROP_SIGNOFF)/shadow_tile/parasitics/TT.spef \
+	    PARASITICS=$(DROP_SIGNOFF)/$(TILE_SIGNOFF)/parasitics/TT.spef \
 	    INSTANCE="g_tile[$$index].u_tile" SCOPE="atlas_binner_tb/dut/g_tile[$$index].u_tile" \
 	    ACTIVITY=$(DROP_ACTIVITY)/$$span.saif SPAN=$$span FEEDS=$(DROP)/feeds/tile$$index \
 	    SUPPLY=$(DROP_SUPPLY) SCALE=$(DROP_SCALE) CHECK_BREAK=$(CHECK_BREAK) OUTPUT=$(DROP)/tiles/tile$$index \
@@ -128,14 +128,14 @@ instance-ir: instance-activity
 	done; done
 	@echo "instance-ir: the top from its bumps"
 	@python3 $(TOP_FLOW)/bumps.py $(TOP_FINAL)/atlas_binner.def --vsrc $(DROP)/sources --volts $(DROP_SUPPLY)
-	@tile_mw=$$($(call signoff_figure,shadow_tile,power,power_mw)) \
-	&& cells_mw=$$($(call signoff_figure,atlas_binner,power,clock_power_mw sequential_power_mw combinational_power_mw)) \
+	@tile_mw=$$($(call signoff_figure,$(TILE_SIGNOFF),power,power_mw)) \
+	&& cells_mw=$$($(call signoff_figure,$(TOP_SIGNOFF),power,clock_power_mw sequential_power_mw combinational_power_mw)) \
 	&& srams=$$($(sram_power)) \
 	&& window_ns=$$(awk '/^FIGURE workload_from_ns/ { from = $$3 } /^FIGURE workload_to_ns/ { to = $$3 } \
 	    END { if (to > from) print to - from }' $(DROP_ACTIVITY)/window.log) && test -n "$$window_ns" \
 	|| exit 1; \
 	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb DESIGN_SDC=$(TOP_SDC) \
-	PARASITICS=$(DROP_SIGNOFF)/atlas_binner/parasitics/TT.spef LIBERTY="$(DROP_LIBERTY)" \
+	PARASITICS=$(DROP_SIGNOFF)/$(TOP_SIGNOFF)/parasitics/TT.spef LIBERTY="$(DROP_LIBERTY)" \
 	UPPER_METAL_RC=$(TOP_FLOW)/upper_metal_rc.tcl TILE_MASTER=shadow_tile TILES=$(DROP)/tiles \
 	ACTIVITY=$(DROP_ACTIVITY)/window.saif SCOPE=atlas_binner_tb/dut SOURCES=$(DROP)/sources \
 	WINDOW_NS=$$window_ns SUPPLY=$(DROP_SUPPLY) SCALE=$(DROP_SCALE) SRAM_MW="$$srams" LIMIT_PCT=$(DROP_LIMIT) \

@@ -4,9 +4,9 @@
 
 # Included by the project's Makefile after both levels' flows. make handoff
 # builds the levels and their views, then gathers the set. handoff-set,
-# handoff-check and image-units-tile read the levels as they stand under
-# ROUTED_LEVELS (each level's final/ and views/ folders), name no flow stage
-# as a prerequisite, and fail on a missing input.
+# handoff-check, lef-compare and image-units-tile read the levels as they
+# stand under ROUTED_LEVELS (each level's final/ and views/ folders), name no
+# flow stage as a prerequisite, and fail on a missing input.
 
 ROUTED_LEVELS  ?= $(BUILD)
 HANDOFF        ?= $(BUILD)/handoff
@@ -18,7 +18,7 @@ HANDOFF_MODES  := func scan_shift
 # A session of the open timing tool: $(call handoff_session,SCRIPT,LOG)
 handoff_session = openroad -no_init -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
 
-.PHONY: handoff handoff-set handoff-sdc handoff-check image-units-tile
+.PHONY: handoff handoff-set handoff-sdc handoff-check lef-compare image-units-tile
 
 # -----------------------------------------------------------------------------
 # Hand-off set
@@ -87,6 +87,26 @@ handoff-check:
 	done; done; done; \
 	python3 scripts/handoff_gds.py $(HANDOFF) $(HANDOFF_CHECK)/gds.txt || status=1; \
 	if [ -f $(HANDOFF_CHECK)/summary.txt ]; then cat $(HANDOFF_CHECK)/summary.txt; fi; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Abstracts against a released set
+# -----------------------------------------------------------------------------
+
+# Each level's LEF under ROUTED_LEVELS held to the one of the same name in
+# LEF_REFERENCE, so that a speed grade keeps the released outline, pins and
+# pin shapes. The obstructions are reported only. Both levels are compared,
+# and the target fails at the end if one differs.
+LEF_REFERENCE  ?=
+
+lef-compare:
+	@test -n "$(LEF_REFERENCE)" || \
+	    { echo "lef-compare: needs LEF_REFERENCE, a folder holding shadow_tile.lef and atlas_binner.lef"; exit 1; }
+	@status=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	    python3 scripts/lef_compare.py $(LEF_REFERENCE)/$$level.lef $(ROUTED_LEVELS)/$$level/views/$$level.lef \
+	        --macro $$level || status=1; \
+	done; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

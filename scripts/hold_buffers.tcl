@@ -2,7 +2,9 @@
 # hold_buffers.tcl : hold buffers of a layout by the endpoint they repair
 # =============================================================================
 
-# Environment: DESIGN_ODB, REPORT. A hold buffer is a cell that hold repair
+# Environment: DESIGN_ODB, REPORT, and HOLD_BUFFERS_MAX for a level's bound
+# (CHECK_BREAK=hold_buffers sets it one under the count, to see it fail).
+# A hold buffer is a cell that hold repair
 # added (named hold*). Each chain of them is followed downstream to the pins
 # that it feeds, and upstream through buffers to its driver, so that a port
 # behind its input buffer counts as the port. The buffer is counted in the
@@ -112,3 +114,17 @@ puts $report [format "%-12s %6d of %d cells" hold_buffers $total $cells]
 foreach class $classes { puts $report [format "%-12s %6d" $class [dict get $counts $class]] }
 close $report
 puts [format "hold buffers %d of %d cells: %s" $total $cells $counts]
+
+# -----------------------------------------------------------------------------
+# Bound
+# -----------------------------------------------------------------------------
+
+if {[info exists ::env(HOLD_BUFFERS_MAX)] && $::env(HOLD_BUFFERS_MAX) ne ""} {
+    set bound $::env(HOLD_BUFFERS_MAX)
+    if {[info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK) eq "hold_buffers"} {
+        set bound [expr {$total - 1}]
+        puts "Planted: bound set to $bound"
+    }
+    if {$total > $bound} { utl::error FLW 972 "$total hold buffers, over the bound of $bound." }
+    puts "hold_buffers $total within $bound"
+}

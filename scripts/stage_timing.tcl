@@ -31,8 +31,8 @@ switch $::env(PARASITICS) {
     global_routing { estimate_parasitics -global_routing }
     extracted      {
         set spef [file rootname $::env(REPORT)].spef
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-        write_spef $spef
+        source [file join [file dirname [info script]] .. flow common open_extraction.tcl]
+        extract_open $::env(PLATFORM_DIR)/rcx_patterns.rules $spef
         read_spef $spef
     }
 }

@@ -35,8 +35,8 @@ if {$routed} { set_propagated_clock [all_clocks] }
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
     set spef [file rootname $::env(VIEW_LIB)].spef
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
+    source [file join [file dirname [info script]] .. flow common open_extraction.tcl]
+    extract_open $::env(PLATFORM_DIR)/rcx_patterns.rules $spef
     read_spef $spef
 } else {
     estimate_parasitics -placement

@@ -45,8 +45,8 @@ set_propagated_clock [all_clocks]
 
 source $platform/setRC.tcl
 set spef [file rootname $::env(VIEW_LIB)].spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
+source [file join [file dirname [info script]] .. flow common open_extraction.tcl]
+extract_open $platform/rcx_patterns.rules $spef
 read_spef $spef
 
 write_timing_model -library_name atlas_binner_$corner $::env(VIEW_LIB)

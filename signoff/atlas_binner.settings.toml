@@ -78,12 +78,13 @@ model = ["macros/fakeram_256x128.sv"]
 name  = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
 
-# The hardened tile, by its own flow's views
+# The hardened tile, by its own flow's views and its own sign-off run
 [[macro]]
-name = "shadow_tile"
-lef  = "$tile_views/shadow_tile.lef"
-gds  = "build/shadow_tile/final/shadow_tile.gds"
-lib  = { slow = "$tile_views/shadow_tile_slow.lib", typical = "$tile_views/shadow_tile_typical.lib", fast = "$tile_views/shadow_tile_fast.lib" }
+name   = "shadow_tile"
+report = "build/signoff/shadow_tile_1200/report.json"
+lef    = "$tile_views/shadow_tile.lef"
+gds    = "build/shadow_tile/final/shadow_tile.gds"
+lib    = { slow = "$tile_views/shadow_tile_slow.lib", typical = "$tile_views/shadow_tile_typical.lib", fast = "$tile_views/shadow_tile_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Power

@@ -121,18 +121,18 @@ export INPUT_CLOCK_LEAD       = 1
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 5
 
-# The routed stage keeps 30 ps of setup for the top's goal of 20, and gives
+# The routed stage keeps 20 ps of setup for the top's goal of 10, and gives
 # the slack above it back to power. Sign-off read the SRAM read paths 6.4 ps
 # worse than the flow, since it derates the macros' typical-only view by
 # 10%. The stage also repairs hold in scan shift.
-export ROUTED_SETUP_MARGIN    = 30
+export ROUTED_SETUP_MARGIN    = 20
 export SHIFT_SDC_FILE         = $(PROJECT_ROOT)/constraints/atlas_binner.scan_shift.sdc
-# Threshold recovery keeps 50 ps of setup and stops 12.5 ps above that.
-# Sign-off's extraction gives long M7 wires over the SRAM column up to a
-# third more capacitance than the flow's, so it read paths through them
-# 15 to 25 ps worse. With recovery down to 30 ps, an input path into
-# u_input read +5.9 ps at sign-off.
-export RECOVERY_SETUP_MARGIN  = 50
+# Threshold recovery keeps the routed margin. Release 1.2 kept 50 ps here,
+# since the layout tool's extraction read long M7 wires over the spine's
+# buses up to a quarter lighter than sign-off. The flow now extracts as
+# sign-off does, and both read the same SPEF (Extraction Correlation,
+# section 4), so no guard is left for extraction.
+export RECOVERY_SETUP_MARGIN  = $(ROUTED_SETUP_MARGIN)
 export THRESHOLD_GUARD        = 25
 export THRESHOLD_STEPS        = 8 4 2 1 0.5
 

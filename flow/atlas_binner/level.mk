@@ -94,7 +94,7 @@ $(TOP)/placed.def: $(TOP)/place.odb scripts/write_def.tcl
 	DESIGN_ODB=$(TOP)/place.odb DESIGN_DEF=$@ $(call pnr_script,scripts/write_def.tcl,$(TOP)/write_def.log)
 
 early-top: $(TOP)/placed.def
-	signoff run signoff/atlas_binner.toml --early $(TOP)/placed.def
+	signoff run signoff/$(TOP_SIGNOFF).toml --early $(TOP)/placed.def
 
 # -----------------------------------------------------------------------------
 # Bumps, drop and timing of the placed top
@@ -144,7 +144,7 @@ define top_timing
 	@cat $(4)/summary.txt
 endef
 
-TOP_TIMING     := $(TOP_FLOW)/stage_timing.tcl $(TOP_MODES_SDC) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+TOP_TIMING     := $(TOP_FLOW)/stage_timing.tcl flow/common/open_extraction.tcl $(TOP_MODES_SDC) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 
 $(TOP)/timing/place/summary.txt: $(TOP)/place.odb $(TOP_TIMING)
 	$(call top_timing,$(TOP)/place.odb,placement,0,$(TOP)/timing/place)
@@ -218,7 +218,7 @@ $(TOP)/route.odb $(TOP)/route.sdc &: $(STAMPS)/route-top
 
 # The axi_clk chain set again and hold repaired on extracted wires, with
 # each edited net routed again
-TOP_ECO        := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl flow/common/eco_round.tcl \
+TOP_ECO        := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl flow/common/eco_round.tcl flow/common/open_extraction.tcl \
                   $(TOP_SDC) constraints/atlas_binner.scan_shift.sdc
 
 .PHONY: eco-top
@@ -278,13 +278,13 @@ TOP_VIEWS      := $(TOP)/views
 .PHONY: views-top
 views-top: $(TOP_VIEWS)/atlas_binner.lef $(TOP_VIEWS)/atlas_binner_fast.lib $(TOP_VIEWS)/atlas_binner_typical.lib
 
-$(TOP_VIEWS)/atlas_binner.lef $(TOP_VIEWS)/atlas_binner_slow.lib &: $(TOP_FINAL)/atlas_binner.odb scripts/top_views.tcl $(TOP_SDC) $(TILE_LIB_SLOW)
+$(TOP_VIEWS)/atlas_binner.lef $(TOP_VIEWS)/atlas_binner_slow.lib &: $(TOP_FINAL)/atlas_binner.odb scripts/top_views.tcl flow/common/open_extraction.tcl $(TOP_SDC) $(TILE_LIB_SLOW)
 	@mkdir -p $(TOP_VIEWS)
 	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb DESIGN_SDC=$(TOP_SDC) VIEW_CORNER=slow TILE_VIEWS=$(TILE_VIEWS) \
 	VIEW_LIB=$(TOP_VIEWS)/atlas_binner_slow.lib VIEW_LEF=$(TOP_VIEWS)/atlas_binner.lef \
 	$(call pnr_script,scripts/top_views.tcl,$(TOP_VIEWS)/slow.log)
 
-$(TOP_VIEWS)/atlas_binner_%.lib: $(TOP_FINAL)/atlas_binner.odb scripts/top_views.tcl $(TOP_SDC) $(TILE_VIEWS)/shadow_tile_%.lib
+$(TOP_VIEWS)/atlas_binner_%.lib: $(TOP_FINAL)/atlas_binner.odb scripts/top_views.tcl flow/common/open_extraction.tcl $(TOP_SDC) $(TILE_VIEWS)/shadow_tile_%.lib
 	@mkdir -p $(TOP_VIEWS)
 	DESIGN_ODB=$(TOP_FINAL)/atlas_binner.odb DESIGN_SDC=$(TOP_SDC) VIEW_CORNER=$* TILE_VIEWS=$(TILE_VIEWS) \
 	VIEW_LIB=$@ $(call pnr_script,scripts/top_views.tcl,$(TOP_VIEWS)/$*.log)

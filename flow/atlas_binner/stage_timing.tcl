@@ -37,8 +37,8 @@ switch $::env(PARASITICS) {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
     extracted      {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $::env(REPORT).spef
+        source [file join [file dirname [info script]] .. common open_extraction.tcl]
+        extract_open $platform/rcx_patterns.rules $::env(REPORT).spef
         read_spef $::env(REPORT).spef
     }
 }

@@ -2,11 +2,12 @@
 # eco_round.tcl : edits on a routed design, rerouted and extracted
 # =============================================================================
 
+source [file join [file dirname [info script]] open_extraction.tcl]
+
 # Timing reads the extraction through a SPEF file
 proc extract {} {
     set spef $::env(RESULTS_DIR)/5_eco.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    extract_open $::env(RCX_RULES) $spef
     read_spef $spef
 }
 

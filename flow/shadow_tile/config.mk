@@ -31,10 +31,11 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# A 5:1 strip at 56% of the synthesized cell area
-export CORE_UTILIZATION    = 56
-export CORE_ASPECT_RATIO   = 0.2
-export CORE_MARGIN         = 0.27
+# The 5:1 strip that release 1.0's netlist filled to 56% at RTL freeze.
+# Every grade keeps it, so that either fits the same floorplan: 139 rows of
+# 3,483 sites.
+export DIE_AREA            = 0 0 188.669 38.166
+export CORE_AREA           = 0.27 0.27 188.352 37.8
 
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/common/tile_floorplan.tcl
 export TILE_PIN_ORDER      = $(PROJECT_ROOT)/flow/shadow_tile/pin_order.txt
@@ -103,13 +104,13 @@ export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/common/route_repair.tcl
 
 # Both corners on extracted wires, in rounds that route each edit. Setup
 # is repaired there too, where the hold buffers and their neighbours' moves
-# leave it under 26 ps. The power recovery below brings many paths to that
-# margin, and sign-off then read setup up to 3.3 ps below the flow, so 26
-# keeps the goal of 20 with room. The earlier stages aim
+# leave it under 16 ps. The power recovery below brings many paths to that
+# margin, and sign-off then read setup up to 3.3 ps below the flow, so 16
+# keeps the goal of 10 with room. The earlier stages aim
 # at 0, since an aim of 15 there swapped flops to SLVT and larger sizes for
 # 0.45 mW.
 export HOLD_SLACK_MARGIN      = 10
-export ROUTED_SETUP_MARGIN    = 26
+export ROUTED_SETUP_MARGIN    = 16
 
 # Cells whose paths keep 3 ps or more over the setup margin go to a slower
 # threshold, largest slack first. Sign-off read the tile's endpoints no

@@ -1,8 +1,8 @@
 # =============================================================================
-# shadow_tile.toml : sign-off configuration of the shadow tile
+# shadow_tile_1200.toml : sign-off of the tile, 1.2 GHz grade
 # =============================================================================
 
-include = "signoff/shadow_tile.limits.toml"
+include = "signoff/shadow_tile_1200.limits.toml"
 design  = "designs/shadow_tile.json"
 
 # The RTL comparison's proof of the tile's registers takes about 12 minutes,
@@ -31,7 +31,7 @@ sdc  = ["constraints/shadow_tile.scan_shift.sdc"]
 # -----------------------------------------------------------------------------
 
 # Every port is registered inside the tile and at the top's spine, so each
-# side of the spine wire gets 35% of the period.
+# side of the spine wire gets 35% of the period (291.7 ps).
 [[timing.port]]
 name      = "scan_*"
 modes     = ["scan_shift"]
@@ -56,8 +56,8 @@ load_ff   = 4.0
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.020, 0.311]
-output_ns = [0.0, 0.311]
+input_ns  = [0.020, 0.2917]
+output_ns = [0.0, 0.2917]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -110,15 +110,14 @@ name  = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
 
 # -----------------------------------------------------------------------------
-# Release 1.2 goals
+# Release 1.4 goals
 # -----------------------------------------------------------------------------
 
-# Margins of the release, and the recovery's power and area against release
-# 1.0's 21.41 mW and 4,749.27 um2 (Shadow Atlas Binner Release 1.2 Recovery
-# Plan, section 1)
+# Margins of the 1.2 GHz grade, release 1.2's 20.87 mW scaled by 1.2/1.125
+# with about 4% for faster cells, and 5% over release 1.2's cell area
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.020
+min    = 0.010
 
 [[goal]]
 figure = "hold_slack_ns"
@@ -126,8 +125,8 @@ min    = 0.007
 
 [[goal]]
 figure = "power_mw"
-max    = 21.0
+max    = 23.2
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 4749.27
+max    = 4888.7

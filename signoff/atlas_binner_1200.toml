@@ -1,8 +1,8 @@
 # =============================================================================
-# atlas_binner.toml : sign-off configuration of the binner top
+# atlas_binner_1200.toml : sign-off of the top, 1.2 GHz grade
 # =============================================================================
 
-include  = ["signoff/atlas_binner.limits.toml", "signoff/atlas_binner.bumps.toml",
+include  = ["signoff/atlas_binner_1200.limits.toml", "signoff/atlas_binner.bumps.toml",
             "signoff/atlas_binner.settings.toml"]
 design   = "designs/atlas_binner.json"
 patience = 8
@@ -17,15 +17,15 @@ def   = "build/atlas_binner/final/atlas_binner.def"
 gds   = "build/atlas_binner/final/atlas_binner.gds"
 
 # -----------------------------------------------------------------------------
-# Release 1.2 goals
+# Release 1.4 goals
 # -----------------------------------------------------------------------------
 
-# Margins of the release, and the recovery's block power and the top's cell
-# area against release 1.0's 246.09 mW and 4,757.28 um2 (Shadow Atlas
-# Binner Release 1.2 Recovery Plan, section 1)
+# Margins of the 1.2 GHz grade, release 1.3's 241.40 mW for the block scaled
+# by 1.2/1.125 with about 4% for faster cells, and 5% over release 1.2's
+# cell area of the top
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.020
+min    = 0.010
 
 [[goal]]
 figure = "hold_slack_ns"
@@ -33,8 +33,8 @@ min    = 0.007
 
 [[goal]]
 figure = "power_mw"
-max    = 243.0
+max    = 268.0
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 4757.28
+max    = 4763.8
