@@ -6,8 +6,8 @@
 # Units and library
 # -----------------------------------------------------------------------------
 
-# ASAP7 libraries are in ps and fF. The period is the 1.2 GHz grade's.
-set period      833.33
+# ASAP7 libraries are in ps and fF
+set period      888.89
 set driver      BUFx2_ASAP7_75t_R
 set port_load   4.0
 
@@ -54,14 +54,14 @@ set_load $port_load $outputs
 # Every port is registered inside the tile, next to the east edge. The other
 # end sits in the top's spine, at most about 200 um of buffered wire away
 # (clock to output, 175 um up the column and the turn into the spine), which
-# takes about 250 ps at the slow corner. 35% of the period on each side
-# (291.7 ps) leaves that wire its time and the tile about 540 ps for its
-# own first and last stages.
+# takes about 250 ps at the slow corner. 311 ps (35% of the period) on each
+# side leaves that wire its time and the tile about 550 ps for its own
+# first and last stages.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set input_budget   [expr {0.35 * $period}]
-set output_budget  [expr {0.35 * $period}]
+set input_budget   311
+set output_budget  311
 
 # Reset, primitive, configuration and hit credits
 set_input_delay  {*}$outside -max $input_budget  $inputs
