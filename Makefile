@@ -259,7 +259,7 @@ $(TILE_FINAL)/shadow_tile.gds &: $(STAMPS)/gds-tile
 .PHONY: views-tile
 views-tile: $(TILE)/views/shadow_tile.lef $(TILE)/views/shadow_tile_fast.lib $(TILE)/views/shadow_tile_typical.lib
 
-$(TILE)/views/shadow_tile.lef $(TILE)/views/shadow_tile_slow.lib &: $(TILE_FINAL)/shadow_tile.odb scripts/tile_views.tcl flow/common/open_extraction.tcl $(TILE_SDC)
+$(TILE)/views/shadow_tile.lef $(TILE)/views/shadow_tile_slow.lib $(TILE)/views/shadow_tile_slow.clock &: $(TILE_FINAL)/shadow_tile.odb scripts/tile_views.tcl flow/common/open_extraction.tcl $(TILE_SDC)
 	@mkdir -p $(TILE)/views
 	DESIGN_ODB=$(TILE_FINAL)/shadow_tile.odb DESIGN_SDC=$(TILE_SDC) VIEW_CORNER=slow VIEW_PARASITICS=extracted \
 	VIEW_LIB=$(TILE)/views/shadow_tile_slow.lib VIEW_LEF=$(TILE)/views/shadow_tile.lef \

@@ -77,6 +77,16 @@ set_input_delay  {*}$outside -max $input_budget  $inputs
 set_input_delay  {*}$outside -min $input_least   $functional
 set_input_delay  {*}$outside -min 0              $scan_inputs
 
+# The top captures every functional output in a register near its mean
+# arrival, some behind a clock gate. With no least delay here the tile's
+# repair sped its hit outputs up to 174 ps of clock to output at FF (215 ps
+# in release 1.3), and the top took 337 hold buffers on them. Each output
+# must therefore change no earlier than 30 ps after the mean arrival.
+set output_least   30
+set functional_out [get_ports {prim_credit cfg_rdata* hit_valid* hit_last* hit_bin*}]
+set scan_outputs   [get_ports scan_out*]
+
 # Primitive credit, configuration read data and hits
 set_output_delay {*}$outside -max $output_budget $outputs
-set_output_delay {*}$outside -min 0              $outputs
+set_output_delay {*}$outside -min -$output_least $functional_out
+set_output_delay {*}$outside -min 0              $scan_outputs

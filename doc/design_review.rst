@@ -31,7 +31,11 @@ Rows 42 to 44 came from a review of release 1.3's change,
 section 6.4), which ran release 1.2's benches on the changed RTL and hand
 mutants of the flag against the changed benches. It found no fault in the
 RTL. The targets that rows 34 to 44 name are those of commit 750b729,
-which built release 1.3 as an ECO.
+which built release 1.3 as an ECO. Rows 45 to 53 came from a review of
+release 1.4's speed grade plan (Shadow Atlas Binner Release 1.4 Speed
+Grade Plan) against the requirements and the grade's targets, which
+recomputed its budgets, power and drop, traced the scan links and hold
+paths of its first trial and ran the flat timing check on it.
 
 1 Findings
 ==========
@@ -472,3 +476,73 @@ test or run that covers it.
        ``+test=eof``. The project's own bench of the patched copy runs all
        thirteen.
      - sign-off's bench check of release 1.3 and ``make bench-eco2``
+   * - 45
+     - The grade's tile netlist fills release 1.3's core to 56.93%, and the
+       starting utilization check allows 56% within 0.42 points, so ``make
+       start-utilization-tile`` and ``make spares-tile`` fail. The plan
+       called the figure a report.
+     - serious
+     - The outline stays release 1.3's, as the grade requires, and the
+       check stays as it is. The miss stands in ``signoff/pending`` with
+       its figure, and the plan says so (section 5).
+     - ``make start-utilization-tile``, a listed miss
+   * - 46
+     - Trial T1's top held 2,594 hold buffers against the bound of 1,900.
+       549 sat on the tiles' hit outputs into the merge queues, whose
+       fastest clock to output at FF had fallen from 204 to 182 ps, since
+       the tile's outputs had no least delay. The plan blamed the scan
+       links, which T1 had left as in release 1.2.
+     - serious
+     - The tile's functional outputs change no earlier than 30 ps after
+       its mean register arrival, and each tile's clock pin is balanced
+       so that its registers' mean meets the top's (plan, section 3).
+     - ``make hold-buffers-top`` and ``make hold-causes-top`` on trials
+       T4 and T5
+   * - 47
+     - Flat timing of T1 read hold at FF +4.0 ps in functional mode and
+       +4.6 ps in scan shift, on ``prim_data`` into ``u_input``, since the
+       tiles' 42,688 registers put the flat mean arrival 17.5 ps before the
+       top's own.
+     - serious
+     - The tiles' registers are balanced against the top's mean (row 46).
+     - ``make flat-timing`` on every trial from T3 on
+   * - 48
+     - The drop was scaled, not measured, and the plan set the worst
+       instance (0.90% at 1.25 times peak) below the top's own share
+       (1.64% at peak), which an instance's drop includes.
+     - moderate
+     - Sign-off's ``ir`` runs on the trial with the tiles' power, and
+       the plan gives each model's figure with what it loads where.
+     - sign-off's ``ir`` and ``make instance-ir``
+   * - 49
+     - The SLVT estimate was called an upper bound of 20%, but T1's
+       placement reached 21.0%, and its base of 6.9% is the share after
+       recovery.
+     - minor
+     - The plan gives the placed and routed shares.
+     - ``make vt-share-tile vt-share-top``
+   * - 50
+     - Table 1 left out the latency and both intervals, and gave flat
+       timing at SS setup and FF hold alone.
+     - minor
+     - Table 1 carries them, and both margins in both modes at SS and FF.
+     - sign-off's goals and ``make flat-timing``
+   * - 51
+     - The plan said that T1 used the earlier extraction, but both of its
+       routed stages extracted with OpenRCX.
+     - minor
+     - The trial table gives each trial's settings as run.
+     - the trials' logs
+   * - 52
+     - T1's tile held 487 hold buffers, not 482, and its design area of
+       4,774 um2 counts 22.5 um2 of tap cells that sign-off's cell area
+       leaves out.
+     - minor
+     - The plan gives the project's own count and sign-off's area.
+     - ``make hold-buffers-tile`` and sign-off's ``placement``
+   * - 53
+     - The top read the tile view's minimum period at +4.9 ps against the
+       tile's own +15.5 ps, the figure of joined inputs switching together.
+     - minor
+     - The plan says so. No goal reads it.
+     - sign-off's ``slack`` at the top

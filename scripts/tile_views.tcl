@@ -3,6 +3,7 @@
 # =============================================================================
 
 # Environment: DESIGN_ODB, DESIGN_SDC, VIEW_CORNER (slow, typical or fast), VIEW_LIB,
+# (with the mean register clock arrival of a routed tile in VIEW_LIB's .clock),
 # VIEW_LEF (written with the slow view only), VIEW_PARASITICS (placement, or
 # extracted for a routed tile), PLATFORM_DIR.
 # One corner a session: with both loaded, the fast view takes the slow
@@ -42,4 +43,14 @@ if {$routed} {
     estimate_parasitics -placement
 }
 write_timing_model -library_name shadow_tile_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+
+# The view gives the earliest and latest register only, so the mean arrival
+# at the registers, which the top balances against its own, is written
+# beside it
+if {$routed} {
+    set mean  [mean_clock_arrival clk]
+    set table [open [file rootname $::env(VIEW_LIB)].clock w]
+    puts $table [format "clk_mean_insertion_ps %.2f" $mean]
+    close $table
+}
 if {[info exists ::env(VIEW_LEF)]} { write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF) }

@@ -50,14 +50,24 @@ output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
+# The scan ports are live in functional mode only through the chain ends
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2917]
+output_ns = [0.0, 0.2917]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
 # Inputs arrive at least 20 ps after the mean register arrival, since the
-# top drives each from a flop through an inverter and the spine wire
-# (Shadow Atlas Binner Specification, section 4.3)
+# top drives each from a flop through an inverter and the spine wire, and
+# outputs change no earlier than 30 ps after it, since the top captures
+# them near its mean arrival (Shadow Atlas Binner Specification, section 4.3)
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.020, 0.2917]
-output_ns = [0.0, 0.2917]
+output_ns = [-0.030, 0.2917]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 

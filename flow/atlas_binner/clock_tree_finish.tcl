@@ -262,6 +262,7 @@ estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 
 balance_trees placement "Trees as built"
+balance_tiles placement "Tiles as built"
 
 # The trees are taken as they now stand, so that setup repair may still
 # move a register's clock a little where that closes a near miss.

@@ -33,6 +33,7 @@ TILE_VIEWS                ?= $(PROJECT_ROOT)/build/shadow_tile/views
 export TILE_LEF           ?= $(TILE_VIEWS)/shadow_tile.lef
 export TILE_LIB_SLOW      ?= $(TILE_VIEWS)/shadow_tile_slow.lib
 export TILE_LIB_FAST      ?= $(TILE_VIEWS)/shadow_tile_fast.lib
+export TILE_CLOCK         ?= $(TILE_VIEWS)/shadow_tile_slow.clock
 SRAMS                      = fakeram7_256x32 fakeram_256x128
 SRAM_LIBS                  = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 
@@ -121,11 +122,14 @@ export INPUT_CLOCK_LEAD       = 1
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 5
 
-# The routed stage keeps 20 ps of setup for the top's goal of 10, and gives
-# the slack above it back to power. Sign-off read the SRAM read paths 6.4 ps
-# worse than the flow, since it derates the macros' typical-only view by
-# 10%. The stage also repairs hold in scan shift.
-export ROUTED_SETUP_MARGIN    = 20
+# The routed stage keeps 30 ps of setup for the goal of 10, and gives the
+# slack above it back to power. Flat timing counts the port budgets from
+# the mean arrival over the tiles' registers too, and read the top's port
+# paths 11.5 ps worse than the top's own sign-off with 20 ps kept here
+# (trial T5). Sign-off also read the SRAM read paths 6.4 ps worse than the
+# flow, since it derates the macros' typical-only view by 10%. The stage
+# also repairs hold in scan shift.
+export ROUTED_SETUP_MARGIN    = 30
 export SHIFT_SDC_FILE         = $(PROJECT_ROOT)/constraints/atlas_binner.scan_shift.sdc
 # Threshold recovery keeps the routed margin. Release 1.2 kept 50 ps here,
 # since the layout tool's extraction read long M7 wires over the spine's

@@ -28,7 +28,8 @@ TILE_VIEWS     ?= $(TILE)/views
 TILE_LEF       := $(TILE_VIEWS)/shadow_tile.lef
 TILE_LIB_SLOW  := $(TILE_VIEWS)/shadow_tile_slow.lib
 TILE_LIB_FAST  := $(TILE_VIEWS)/shadow_tile_fast.lib
-TOP_MACROS     := $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+TILE_CLOCK     := $(TILE_VIEWS)/shadow_tile_slow.clock
+TOP_MACROS     := $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_CLOCK)
 SRAM_LIBS      := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 ORFS_TOP       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -37,7 +38,8 @@ ORFS_TOP       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DONT_USE_CELLS='$(TOP_DONT_USE)' \
                  TILE_LEF=$(abspath $(TILE_LEF)) \
                  TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) \
-                 TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST))
+                 TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST)) \
+                 TILE_CLOCK=$(abspath $(TILE_CLOCK))
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -172,7 +174,7 @@ timing-place-top: $(TOP)/timing/place/summary.txt
 cts-top: $(TOP)/cts.odb $(TOP)/timing/cts/summary.txt
 
 $(STAMPS)/cts-top: $(TOP)/place.odb FORCE
-	@$(STAMP) $@ $(STAMPS)/place-top $(TOP_CTS) $(TOP_SDC) -- "dont_use $(TOP_DONT_USE)"
+	@$(STAMP) $@ $(STAMPS)/place-top $(TOP_CTS) $(TOP_SDC) $(TILE_CLOCK) -- "dont_use $(TOP_DONT_USE)"
 
 $(TOP)/cts.odb $(TOP)/cts.sdc &: $(STAMPS)/cts-top
 	cp $(TOP)/place.odb $(TOP_RESULTS)/3_place.odb
