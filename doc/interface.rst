@@ -20,9 +20,9 @@ Table 1 lists the ports of ``atlas_binner``.
 ================== ===== ====== ========== ==========================================
 Port               Dir   Width  Clock      Function
 ================== ===== ====== ========== ==========================================
-clk                in    1                 core clock, 888.89 ps
+clk                in    1                 core clock, 833.33 ps (888.89 ps in the 1.125 GHz grade)
 rst_n              in    1      clk        core reset, synchronous, active low
-axi_clk            in    1                 AXI4-Lite clock, 1777.78 ps, edges aligned
+axi_clk            in    1                 AXI4-Lite clock, 1666.66 ps (1777.78 ps), edges aligned
 axi_rst_n          in    1      axi_clk    AXI4-Lite reset, synchronous, active low
 prim_valid         in    1      clk        primitive valid
 prim_data          in    239    clk        primitive (section 2)

@@ -10,8 +10,10 @@ holds the primitive's 22-bit draw-order ID and an 8-bit mask of the lights
 whose faces reach the bin. Full four-entry chunks of a list leave on the
 chunk port for the tile-list writer.
 
-The design is built in ASAP7 for 1.125 GHz at the SS corner (0.63 V,
-100 C), with hold to be met at SS and FF. It has two levels. Eight copies of
+The design is built in ASAP7 at the SS corner (0.63 V, 100 C), with hold
+to be met at SS and FF, in two speed grades with the same function,
+outlines, pins and bumps: 1.125 GHz (releases 1.0 to 1.3) and 1.2 GHz
+(release 1.4, which ``rtl/`` and the flow now build). It has two levels. Eight copies of
 the hardened partition ``shadow_tile``, one per light, stand in one column.
 The top level ``atlas_binner`` holds the input and broadcast, the hit merge,
 four append banks with their eight SRAMs, the chunk pool, the chunk port and
@@ -326,8 +328,8 @@ Table 4 gives the clocks. Each has 27 ps setup and 8 ps hold uncertainty, and
    ========== =================== =========== ============ ==============================================
    Clock      Port                Period      Mode         Relation
    ========== =================== =========== ============ ==============================================
-   clk        clk                 888.89 ps   func         the core clock
-   axi_clk    axi_clk             1777.78 ps  func         divided from the source of clk, rising edges aligned
+   clk        clk                 833.33 ps   func         the core clock, 888.89 ps in the 1.125 GHz grade
+   axi_clk    axi_clk             1666.66 ps  func         divided from the source of clk, rising edges aligned
    scan_clk   clk and axi_clk     10 ns       scan_shift   asynchronous to both
    ========== =================== =========== ============ ==============================================
 
@@ -370,19 +372,25 @@ loaded with 4 fF.
    top        chunk_*                     clk          355 ps     355 ps
    top        s_axi_*                     axi_clk      890 ps     890 ps
    top        scan_*                      scan_clk     4 ns       4 ns
-   tile       every functional port       clk          311 ps     311 ps
+   tile       every functional port       clk          291.7 ps   291.7 ps
    tile       scan_*                      scan_clk     4 ns       4 ns
    ========== =========================== ============ ========== ==========
 
 Every top port is registered next to its edge. The period less 400 ps and
-the 27 ps of uncertainty leaves the primitive input 462 ps for its own wire
-and register, and the chunk port keeps 507 ps from the clock to its pins.
+the 27 ps of uncertainty leaves the primitive input 406 ps for its own wire
+and register, and the chunk port keeps 451 ps from the clock to its pins
+(462 and 507 ps in the 1.125 GHz grade).
 
 Every tile port is registered inside the tile next to its east edge. The far
 end sits in the spine, at most about 200 um of buffered wire away, which
-takes about 250 ps at SS. A budget of 311 ps (35% of the period) on each side
-covers that wire and leaves the tile about 550 ps for its own first and last
-stages.
+takes about 250 ps at SS. A budget of 35% of the period on each side
+(291.7 ps, 311 ps in the 1.125 GHz grade) covers that wire and leaves the
+tile about 540 ps for its own first and last stages. The tile's functional
+inputs arrive at least 20 ps after its mean register arrival, and its
+functional outputs change no earlier than 30 ps after it, since the top
+drives and captures them with registers near its own mean arrival, which
+the top's tree balances against the tile's (Shadow Atlas Binner Release
+1.4 Speed Grade Plan, section 3.2).
 
 4.4 Bank path budget
 --------------------
@@ -390,10 +398,10 @@ stages.
 The map and list reads of an append are written back, through the append
 logic, one cycle later. The SRAMs have only a typical view, so sign-off
 derates their delays by 10%. Their clock-to-output of 218 ps becomes 240 ps
-and their setup of 50 ps becomes 55 ps. The cycle of 888.89 ps, less 27 ps of
-uncertainty, 240 ps and 55 ps, leaves 567 ps, and after the 5% late derate
-about 540 ps for the logic and wires between the read data and the write
-pins. The forwarding select, the fill-count increment, the entry insert, the
+and their setup of 50 ps becomes 55 ps. The cycle of 833.33 ps, less 27 ps of
+uncertainty, 240 ps and 55 ps, leaves 511 ps, and after the 5% late derate
+about 487 ps for the logic and wires between the read data and the write
+pins (540 ps in the 1.125 GHz grade). The forwarding select, the fill-count increment, the entry insert, the
 completion test and the choice of the prefetched index fit that budget. A
 round trip to the shared pool, about 130 um from the outer banks, with a
 24-bit increment and limit compare does not, so each bank holds one

@@ -33,7 +33,8 @@ includes its locked limits and carries the goals that sign-off measures.
                                   ps                ps
    setup at SS, both modes        +24.3, +31.7 ps   +10 ps or more    ``setup_slack_ns``
    hold at SS and FF, both modes  +10.9, +12.7 ps   +7 ps or more     ``hold_slack_ns``
-   flat setup SS, hold FF         +24.4, +10.9 ps   +10, +7 ps        ``make flat-timing``
+   flat setup and hold, both      +24.4, +10.9 ps   +10, +7 ps        ``make flat-timing``
+   modes, SS and FF
    tile power, peak workload      20.87 mW          23.2 mW or less   ``power_mw``
    block power, peak workload     241.40 mW         268 mW or less    ``power_mw``
    cell area, tile                4,655.89 um2      4,888.7 um2       ``cell_area_um2``
@@ -44,6 +45,9 @@ includes its locked limits and carries the goals that sign-off measures.
    drop, tile's own share         0.17%             0.4% or less      sign-off's ``ir``
    drop, worst tile instance,     0.90%             3% or less        ``make instance-ir``
    1.25 x peak
+   first list write               20 cycles         22 or fewer       ``bench_first_write_cycles``
+   bin interval x100              198               200 or less       ``bench_bin_interval_x100``
+   tile interval x100             100               100 or less       ``bench_tile_interval_x100``
    ============================== ================= ================= =========================
 
 The power goals are release 1.3's figures scaled by 1.2/1.125 with about 4%
@@ -124,7 +128,8 @@ Every class misses by less than 33 ps, 4% of the period. Wires are 0.2% to
 13% of each failing path's delay, so the paths are cell-bound and no class
 calls for new placement. Release 1.2's threshold recovery left the tile
 72.5% RVT, 20.5% LVT and 6.9% SLVT and the top 90.6%, 7.4% and 2.0%, because
-it gave every picosecond above its margin back to leakage. On every failing
+it gave every picosecond above its margin back to leakage. These are the
+shares after recovery. On every failing
 tile path the capture clock arrives earlier than the launch clock, by 17 ps
 at the median with reconvergence credit, which the tree's 25 ps skew bound
 allows. With zero skew 425 of the tile's 539 endpoints would pass.
@@ -157,7 +162,9 @@ region, a new tree or RTL retiming.
                                                                             15 to 25% a stage at SS
    clock gate enables               the same repair                         8 to 14 ps, shallow paths
    top input, forwarding, merge,    repair at the new period, recovery to   misses of 4 to 23 ps, buffer-heavy paths
-   SRAM read, chunk output          a 20 ps margin                          that sizing shortens
+   SRAM read, chunk output          a 30 ps margin                          that sizing shortens
+   vertex broadcast, tile outputs   the tiles' registers balanced against   the tile's budgets count from its mean
+                                    the top's (section 3.2)                 arrival, the top's from its own
    tile to tile, scan links         the same repair on the top's buffers    the link's wire and buffers are the top's
                                                                             and hold 150 to 170 ps of the path
    tile ports                       budgets at 35% of the period            every port keeps 67.8 ps or more
@@ -168,23 +175,35 @@ is used. The port budgets count from the mean register arrival, and a
 tree skewed for the face units would move the port registers away from
 it. The units' regions and the tile's pin order are release 1.2's.
 
-The tile-to-tile scan links were also tried with each tile's chain
-between two top flops beside it (trial T1). That met setup there but
-took 433 hold buffers on the tile's ``scan_out`` pins at FF, and 2,594 at
-the top in all against the bound of 1,900, so the links stay as in
-release 1.2 and the repair shortens them.
+3.2 Tile Clocks and Outputs
+---------------------------
 
-3.2 Threshold Share
+The tile's port budgets count from the tile's mean register arrival and the
+top's from the top's, so the two means must meet. The tree builder places a
+tile's clock pin by the latest register of the tile's view. In trial T2
+that left the tiles' registers before the top's, the tiles' hit outputs
+took 549 hold buffers at the top's merge queues at FF, and flat timing,
+whose mean arrival the tiles' 42,688 registers decide, read hold at FF at
++4.0 ps. The tile's repair had also sped its hit outputs, whose least
+output delay was 0, from 204 to 182 ps of clock to output at FF.
+
+Two fixes follow. The tile's functional outputs change no earlier than
+30 ps after its mean arrival (``constraints/shadow_tile.func.sdc``), which
+the tile's own hold repair holds. The tile views step writes the tile's
+mean register arrival beside its slow view, and the top's tree stage feeds
+each tile's clock pin through BUFx12f buffers until that mean meets the
+top's within half a buffer (``flow/atlas_binner/clock_balance.tcl``). Two
+buffers a tile were needed in trial T5.
+
+3.3 Threshold Share
 -------------------
 
 Repair at the new period moves cells from RVT to LVT and SLVT on failing
-paths. Release 1.2's share was 6.9% SLVT in the tile before recovery gave
-slack back. With every failing endpoint of Table 3 moved to SLVT end to end
-the tile would hold about 4,000 more SLVT cells, 20% of 31,000, which is
-the upper bound of the estimate against the limit of 32%. Recovery then
-takes back every cell that the margin allows.
+paths, and recovery then takes back every cell that the margin allows. The
+placed tile of trial T1 held 21.0% SLVT (6,579 of 31,269 cells), and its
+routed tile 10.4%, both under the limit of 32%.
 
-3.3 Extraction and Margins
+3.4 Extraction and Margins
 --------------------------
 
 The flow's own extraction read the top's long M7 runs over the spine up to
@@ -192,38 +211,56 @@ The flow's own extraction read the top's long M7 runs over the spine up to
 1.2's top kept a 50 ps guard in its threshold recovery. The flow now
 extracts with the same tool, rules and via resistances as sign-off and
 reads the same SPEF (Extraction Correlation, sections 3 and 4). No guard
-is left for extraction. Each level's routed stage keeps its goal plus the
-timer gap that remains: 6 ps in the tile, where sign-off read setup up to
-3.3 ps under the flow in release 1.2, and 10 ps at the top, where the
-SRAMs' derated typical view read 6.4 ps worse.
+is left for extraction. The tile's routed stage keeps the goal plus 6 ps,
+since sign-off read setup up to 3.3 ps under the flow in release 1.2. The
+top's keeps 30 ps: flat timing counts the top's port budgets from the mean
+over every register of the block and read its port paths 11.5 ps worse
+than the top's own sign-off with 20 ps kept (trial T5), and sign-off reads
+the SRAMs' derated typical view 6.4 ps worse than the flow.
+
+The top reads the tile view's minimum clock period at +4.9 ps, where the
+tile's own sign-off reads +15.5 ps. That is the figure of a cell's joined
+inputs switching together, which the view takes and sign-off's timer does
+not. No goal reads it.
 
 4 Power and Drop
 ================
 
 Table 6 gives release 1.3's power and drop, the same scaled to the grade
 (by 1.2/1.125 for the clock and 4% for the faster cells), and the grade's
-first layouts (section 6). Current is at the 0.70 V of sign-off's power
-corner, and a rail's current is that of the block.
+trials (section 6). Current is at the 0.70 V of sign-off's power corner,
+and a rail's current is that of the block. The block's power in the trials
+is the top's own, SRAMs included, and eight times the tile's.
 
 .. table:: Table 6. Power, current and drop
 
    ================================= ============= ============= =============
-   Figure                            Release 1.3   Scaled        Trial T1
+   Figure                            Release 1.3   Scaled        Trials
    ================================= ============= ============= =============
-   tile power                        20.87 mW      23.15 mW      22.94 mW
-   block power                       241.40 mW     267.8 mW      263 mW
+   tile power                        20.87 mW      23.15 mW      22.98 mW, T4
+   top's own power, SRAMs included   74.47 mW      79.4 mW       79.65 mW, T5
+   block power                       241.40 mW     267.8 mW      263.5 mW
    current a rail, block             345 mA        383 mA        376 mA
    current a bump, VDD (18)          19.2 mA       21.3 mA       20.9 mA
    current a bump, VSS (17)          20.3 mA       22.5 mA       22.1 mA
    current, one tile                 29.8 mA       33.1 mA       32.8 mA
-   drop, top's own share, peak       1.64%         1.82%         measured in section 6
-   drop, tile's own share, peak      0.17%         0.19%         measured in section 6
-   drop, worst instance, 1.25 x      0.90%         1.00%         measured in section 6
+   drop, tile's own share, peak      0.17%         0.19%         0.15%, T4
+   drop, top's own share, peak       1.64%         1.82%         closing run
    ================================= ============= ============= =============
 
-Static drop scales with current, so the grade keeps its drop under every
-share with the grid as it stands. The grid therefore stays release 1.3's.
-The SRAM figures rest on typical-only abstract views and are estimates.
+Static drop scales with current, so the grade's top should read about
+1.8% of its 2.0% share at peak and the tile 0.2% of its 0.4%, with the grid
+as it stands. The grid therefore stays release 1.3's, and the closing run
+measures both. Two models give the drop at a tile. Sign-off's ``ir`` at the
+top draws each tile's whole current at one node in the tile's middle and
+reads the top's share at its worst node. ``make instance-ir`` draws the
+tile's current where the top's straps feed the tile's pins, adds the tile's
+own map at 1.25 times peak power for each instance, and reads each
+instance's sum. Its figure is therefore not the top's worst node plus the
+tile's share, and the two are given side by side. Sign-off's ``ir`` on T5's
+top counted the tiles by their views alone, which state no power, because
+its ``levels`` check had no full run of the tile, and read 0.92%. The SRAM
+figures rest on typical-only abstract views and are estimates.
 
 5 Flow Settings That Change
 ===========================
@@ -233,45 +270,66 @@ release 1.2's.
 
 .. table:: Table 7. Settings of the grade
 
-   ========================================= ============== ============== ===================
+   ========================================= ============== ============== ===================================
    Setting                                   Release 1.2    Grade          File
-   ========================================= ============== ============== ===================
+   ========================================= ============== ============== ===================================
    core period, AXI4-Lite period             888.89,        833.33,        ``constraints/*.func.sdc``
                                              1777.78 ps     2 x core
-   tile port budgets                         311 ps         35% of period  ``shadow_tile.func.sdc``
+   tile port budgets                         311 ps         35% of period  ``constraints/shadow_tile.func.sdc``
+   tile outputs, least delay                 0              30 ps          ``constraints/shadow_tile.func.sdc``
    tile outline                              56% of the     release 1.3's  ``flow/shadow_tile/config.mk``
                                              netlist        die and core
    routed setup margin, tile                 26 ps          16 ps          ``flow/shadow_tile/config.mk``
-   routed setup margin, top                  30 ps          20 ps          ``flow/atlas_binner/config.mk``
-   threshold recovery margin, top            50 ps          20 ps          ``flow/atlas_binner/config.mk``
+   routed setup margin, top                  30 ps          30 ps          ``flow/atlas_binner/config.mk``
+   threshold recovery margin, top            50 ps          30 ps          ``flow/atlas_binner/config.mk``
+   tile clock pins                           tree builder   balanced by    ``flow/atlas_binner/clock_balance.tcl``
+                                                            mean arrival
    routed extraction                         layout tool    OpenRCX        ``flow/common/open_extraction.tcl``
    flat timing setup margin                  20 ps          10 ps          ``scripts/checks.mk``
    hold-buffer bounds                        report         1,000, 1,900   ``scripts/checks.mk``
-   ========================================= ============== ============== ===================
+   ========================================= ============== ============== ===================================
 
 The tile's outline was set at RTL freeze from release 1.0's netlist at 56%
-utilization, and the grade keeps that outline, 139 rows of 3,483 sites. Its
-own netlist, synthesized for 833.33 ps, fills it to 56.93%, 0.93 points over
-the target that fixed it (``make start-utilization-tile``).
+utilization, and the grade keeps it, 139 rows of 3,483 sites. The grade's
+own netlist, synthesized for 833.33 ps, fills it to 56.93%, and ``make
+start-utilization-tile`` holds it to 56% within 0.42 points, so that check
+fails. The outline stays, as the grade requires, and the miss stands in
+``signoff/pending``. The spare list's utilization check
+(``make spares-tile``) reads the same figure.
 
 6 Trials
 ========
 
-Trial T1 built both levels from the RTL with the settings of Table 7 and
-the earlier extraction. Table 8 gives sign-off's ``slack``, ``electrical``
-and ``power`` checks on it.
+Every trial built both levels from the RTL in a clone of its own, and
+sign-off's ``slack``, ``electrical`` and ``power`` checks judged it. Table
+8 gives each trial's change and figures. T1's routed stages already
+extracted with OpenRCX. T1 also carried an edit of the top's scan stitch
+that put a top flop on each side of each tile's chain; its traced netlist
+holds release 1.2's tile-to-tile links, so T1 says nothing of that edit,
+and it was withdrawn.
 
-.. table:: Table 8. Trial T1
+.. table:: Table 8. Trials
 
-   ========================= ============ ============
-   Figure                    Tile         Top
-   ========================= ============ ============
-   setup at SS               +15.5 ps     +46.4 ps
-   hold at FF                +11.8 ps     +12.4 ps
-   power                     22.94 mW     79.8 mW own
-   hold buffers              482          2,594
-   design area (flow)        4,774 um2    --
-   ========================= ============ ============
+   ===== =============================================== ========= ======== ======== ======== ========
+   Trial Change                                          Level     Setup SS Hold FF  Power    Hold
+                                                                   (ps)     (ps)     (mW)     buffers
+   ===== =============================================== ========= ======== ======== ======== ========
+   T1    settings of Table 7 but the tile clocks and     tile      +15.5    +11.8    22.94    487
+         outputs, recovery guard 50 ps at the top        top       +46.4    +12.4    79.84    2,594
+   T2    recovery guard 20 ps, stitch edit withdrawn     top       +15.8    +12.2    79.08    2,610
+   T3    tile clock pins balanced by the view's latest   top       +19.0    +12.5    78.97    2,165
+         register
+   T4    tile outputs 30 ps of least delay               tile      +16.2    +11.7    22.98    495
+                                                         top       --       --       --       1,766
+   T5    tile clock pins balanced by the tiles' mean     top       +20.0    +12.3    79.65    1,770
+   T6    top's routed margin 30 ps                       top       see run  record
+   ===== =============================================== ========= ======== ======== ======== ========
+
+Flat timing (``make flat-timing``) read T3 at setup +3.7 ps and hold at FF
++11.9 ps, and T5 at setup +8.5 ps and hold at FF +11.7 ps. The worst flat
+setup paths of both are the top's output ports (``scan_out[15]``,
+``prim_ready``) and its input capture in ``u_input``, which the top's own
+sign-off read at +20 ps or more in T5.
 
 7 Order of Work
 ===============
@@ -279,9 +337,9 @@ and ``power`` checks on it.
 1. The extraction correlation of both levels, and the top's guard from it.
 2. Both levels at the new period with the settings of Table 7, judged at
    global route, then routed, with sign-off's slack, power and electrical
-   checks on each trial.
-3. The flat timing of both levels, the hold-buffer counts, the SLVT share,
-   the drop of every tile instance at 1.25 times peak power and its maps.
+   checks and flat timing on each trial.
+3. The hold-buffer counts, the SLVT share, the drop of every tile instance
+   at 1.25 times peak power and its maps.
 4. The LEF abstracts of release 1.3 and of the grade compared.
 5. ``make signoff`` on a clean clone, then ``signoff run --release`` on
    both levels, and the hand-off set.
