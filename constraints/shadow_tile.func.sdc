@@ -6,8 +6,9 @@
 # Units and library
 # -----------------------------------------------------------------------------
 
-# ASAP7 libraries are in ps and fF. The period is the 1.2 GHz grade's.
-set period      833.33
+# ASAP7 libraries are in ps and fF. The period is the 1.2 GHz grade's, cut
+# to the 0.1 ps that its limit of 0.8333 ns allows.
+set period      833.3
 set driver      BUFx2_ASAP7_75t_R
 set port_load   4.0
 

@@ -25,13 +25,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.83333,
-      "target_ns": 0.83333
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
     },
     {
       "port": "axi_clk",
-      "period_ns": 1.66666,
-      "target_ns": 1.66666
+      "period_ns": 1.6666,
+      "target_ns": 1.6666
     }
   ],
   "reset": {

@@ -15,8 +15,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.83333,
-      "target_ns": 0.83333
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
     }
   ],
   "reset": {

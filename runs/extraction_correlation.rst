@@ -243,9 +243,10 @@ runs openroad on them with the same rules, model 0 and via resistances
 (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8
 and V9). It fails when openroad fails. The extractions of the ECO rounds
 (``flow/common/eco_round.tcl``), of both levels' stage timing
-(``scripts/stage_timing.tcl`` and ``flow/atlas_binner/stage_timing.tcl``)
-and of both levels' views (``scripts/tile_views.tcl`` and
-``scripts/top_views.tcl``) call it. An extraction takes about 25 s on the
+(``scripts/stage_timing.tcl`` and ``flow/atlas_binner/stage_timing.tcl``),
+of both levels' views (``scripts/tile_views.tcl`` and
+``scripts/top_views.tcl``) and of the hold-path report
+(``scripts/hold_paths.tcl``) call it. An extraction takes about 25 s on the
 top and 15 s on the tile, on one thread.
 
 Each of the five scripts was run on run 7's routed databases, with the

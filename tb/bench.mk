@@ -13,7 +13,7 @@ BENCH_CELLS   := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_EXE     := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 # clk period in ns, as sign-off appends it
-BENCH_PERIOD  ?= 0.83333
+BENCH_PERIOD  ?= 0.8333
 BENCH_CASES   ?= tests/cases
 BENCH_SEED    ?= 1
 

@@ -1,0 +1,139 @@
+=========================
+Speed Grade Closure Trials
+=========================
+
+1 Runs
+======
+
+Release 1.4 closes both levels at 833.33 ps (Shadow Atlas Binner Release
+1.4 Speed Grade Plan). Release 1.2's routed layouts were first timed at the
+new periods, and six trials then built both levels from the RTL, each in a
+clone of its own with a build folder under ``/var/cache``. Each trial was
+judged by sign-off's ``slack``, ``electrical`` and ``power`` checks, the
+project's hold-buffer count and, from T3 on, ``make flat-timing``. The
+trials ran before the closing run, on the commits between 0f5e9f6 and
+15c7598, with the layout tool on 6 to 10 threads. Sign-off's ``ir`` ran
+on T3's and T5's tops and T4's tile.
+
+2 Release 1.2 at 833.33 ps
+==========================
+
+``scripts/path_classes.tcl`` sorted the failing endpoints of release 1.2's
+routed levels (make signoff run 7) at the grade's periods, on sign-off's
+SPEF, with the tile's budgets at 35% of the period. The tile missed setup
+at SS by 32.2 ps on 539 of 10,786 endpoints, the top by 23.2 ps on 54 of
+15,703. Hold did not move. The worst paths of each level were these::
+
+    tile  -32.17  u_dispatch.g_unit[0].side[4] -> fu0.depth_near_exp[2]   15 cells, 3.0% wire
+    tile  -25.63  fu0.rect_column_low[2] -> u_walker.g_lane[0].bin[0]     20 cells, 3.8% wire
+    tile  -24.65  fu2.recip_bound[50] -> fu2.product_sum[91]              17 cells, 0.2% wire
+    top   -23.18  prim_valid -> u_input.u_input.count                      7 cells, 30.7% buffers
+    top   -12.36  g_lane[0].u_merge.out_token -> g_bank[0].u_queue.u_head_gate ENA
+    top   -10.52  u_output.skid_valid -> g_bank[1].forward_tail[0]         13 cells, 45.9% buffers
+    top   -10.38  g_tile[3]/scan_out[3] -> g_tile[7]/scan_in[3]
+
+The plan's Tables 2 to 4 give every class. Wires took under 13% of any
+failing path, and the capture clock came before the launch clock on every
+failing tile path (17 ps at the median), within the tree's skew bound.
+The classes were taken to close by repair at the new period, which T1
+confirmed.
+
+3 Trials
+========
+
+Table 1 gives the trials. Setup and hold are sign-off's, power is the
+level's own (the top's with its SRAMs), and hold buffers are ``make
+hold-buffers-tile`` and ``make hold-buffers-top``.
+
+.. table:: Table 1. Trials
+
+   ===== ============================================ ===== ======== ======= ===== ======= =========
+   Trial Change                                       Level Setup SS Hold FF Power Hold    Flat SS,
+                                                            (ps)     (ps)    (mW)  buffers FF (ps)
+   ===== ============================================ ===== ======== ======= ===== ======= =========
+   T1    the grade's periods and budgets, routed      tile  +15.5    +11.8   22.94 487     --
+         margins 16 and 20 ps, recovery guard 50 ps   top   +46.4    +12.4   79.84 2,594   +15.5,
+                                                                                           +4.0
+   T2    the top's recovery guard at 20 ps            top   +15.8    +12.2   79.08 2,610   --
+   T3    tile clock pins balanced by the view's       top   +19.0    +12.5   78.97 2,165   +3.7,
+         latest register                                                                   +11.9
+   T4    tile outputs held 30 ps after the mean       tile  +16.2    +11.7   22.98 495     --
+                                                      top   --       --      --    1,766   --
+   T5    tile clock pins balanced by the tiles' mean  top   +20.0    +12.3   79.65 1,770   +8.5,
+                                                                                           +11.7
+   T6    the top's routed margin at 30 ps             top   +30.1    +12.3   79.66 1,770   +10.1,
+                                                                                           +11.7
+   ===== ============================================ ===== ======== ======= ===== ======= =========
+
+T1's flat figures come from the plan's review, which ran ``make flat-timing``
+on it. T2 and T3 reuse T1's tile, and T5 and T6 T4's.
+
+4 Hold Buffers at the Top
+=========================
+
+T2 held 2,610 hold buffers against the bound of 1,900. ``make
+hold-causes-top`` sorted them by the worst hold path through each. Table 2
+sets T2 beside T6 and release 1.3.
+
+.. table:: Table 2. The top's hold buffers by cause, FF
+
+   ========================================== =========== ===== =====
+   Cause                                      Release 1.3 T2    T6
+   ========================================== =========== ===== =====
+   launch and capture on different clocks     203         271   226
+   from an input port                         876         1,228 822
+   into an SRAM pin                           0           59    12
+   from a hardened block's pin                1           549   1
+   scan shift, capture clock later            356         334   460
+   scan shift, within the skew bound          100         144   141
+   capture clock later than launch            187         21    97
+   other                                      0           4     11
+   total                                      1,723       2,610 1,770
+   ========================================== =========== ===== =====
+
+In T2, 542 of the 549 buffers from the tiles sat on the tiles' hit outputs
+into the merge queues. The tiles' registers stood about 20 ps before the
+top's, and the tile's repair had sped its hit outputs from 204 to 182 ps of
+clock to output at FF, since their least output delay was 0. A path from T2::
+
+    g_tile[7].u_tile/clk                                  87.8 ps  (FF)
+    g_tile[7].u_tile/hit_last[1]                         259.0 ps
+    hold8926, hold8927, rebuffer937                      298.4 ps
+    g_lane[1].u_merge.g_queue[7]...entry[9]/CLK          258.7 ps  (behind its clock gate)
+
+T3 fed each tile's clock pin through BUFx12f buffers until the view's
+latest register met the top's mean arrival. That took 6 buffers and 445
+hold buffers off the top, but left flat timing's port paths at +3.7 ps:
+the view's latest register stands about 20 ps after the tile's mean, so
+the tiles' registers were still early, and flat timing counts the top's
+port budgets from the mean over all of the block's registers. T4 held the
+tile's functional outputs to change no earlier than 30 ps after its mean
+arrival, and T5 balanced each tile by its registers' mean, which the tile
+views step now writes (``build/shadow_tile/views/shadow_tile_slow.clock``,
+192.5 ps at SS for T4's tile). The hold buffers from the tiles fell to 1.
+
+5 Flat Timing
+=============
+
+With the tiles balanced, flat hold at FF stood at +11.7 ps, inside a tile.
+Flat setup at SS still read the top's output ports and input capture worse
+than the top's own sign-off. T5's worst flat paths::
+
+    scan_out[15] (output)                  785.3  776.7    8.5 (MET)
+    u_input.ready_q$_SDFF_PP0_/D         1145.6 1135.6   10.0 (MET)
+    prim_ready (output)                    785.3  774.1   11.2 (MET)
+
+T5's top read +20.0 ps at sign-off. T6 raised the top's routed margin to
+30 ps, and flat timing then read +10.1 ps setup (+8.4 ps with joined
+inputs) and +11.7 ps hold in both modes, against margins of 10 and 7 ps.
+The top's port paths read about 11 ps worse in flat timing than at the top
+alone in every trial from T5 on. The cause was not traced further. It
+stays a weakness of the margin: T6's flat setup keeps 0.1 ps over the goal.
+
+6 Not Run
+=========
+
+No trial ran sign-off's full set of checks, and the drop of the top with
+the tiles' power was left to the closing run, since ``levels`` needs a full
+run of the tile. T4's top was not judged by sign-off. The scan stitch edit
+that T1 carried was withdrawn without a trial of its own.
