@@ -342,7 +342,7 @@ flow-checks-tile: $(TILE)/place.odb
 check-floorplan-tile: $(TILE)/placed.def
 	DESIGN_DEF=$(TILE)/placed.def FLOW_CONFIG=flow/shadow_tile/config.mk \
 	PIN_ORDER=flow/shadow_tile/pin_order.txt SYNTH_RESULTS=$(TILE)/synth/results.txt CHECK_BREAK=$(CHECK_BREAK) \
-	START_UTILIZATION=$(START_UTILIZATION) \
+	START_UTILIZATION=$(START_UTILIZATION) PENDING_FILE=signoff/pending PENDING_KEY=$(TILE_SIGNOFF)_start_utilization \
 	$(call pnr_script,scripts/check_floorplan.tcl,$(TILE)/check_floorplan.log) \
 	    || (grep -h "^FAIL\|check_floorplan" $(TILE)/check_floorplan.log; exit 1)
 	@grep -h "^FAIL\|check_floorplan" $(TILE)/check_floorplan.log

@@ -273,7 +273,7 @@ release 1.2's.
    ========================================= ============== ============== ===================================
    Setting                                   Release 1.2    Grade          File
    ========================================= ============== ============== ===================================
-   core period, AXI4-Lite period             888.89,        833.33,        ``constraints/*.func.sdc``
+   core period, AXI4-Lite period             888.89,        833.3,         ``constraints/*.func.sdc``
                                              1777.78 ps     2 x core
    tile port budgets                         311 ps         35% of period  ``constraints/shadow_tile.func.sdc``
    tile outputs, least delay                 0              30 ps          ``constraints/shadow_tile.func.sdc``
@@ -322,11 +322,14 @@ and it was withdrawn.
    T4    tile outputs 30 ps of least delay               tile      +16.2    +11.7    22.98    495
                                                          top       --       --       --       1,766
    T5    tile clock pins balanced by the tiles' mean     top       +20.0    +12.3    79.65    1,770
-   T6    top's routed margin 30 ps                       top       see run  record
+   T6    top's routed margin 30 ps                       top       +30.1    +12.3    79.66    1,770
    ===== =============================================== ========= ======== ======== ======== ========
 
 Flat timing (``make flat-timing``) read T3 at setup +3.7 ps and hold at FF
-+11.9 ps, and T5 at setup +8.5 ps and hold at FF +11.7 ps. The worst flat
++11.9 ps, T5 at setup +8.5 ps and hold at FF +11.7 ps, and T6 at setup
++10.1 ps and hold at FF +11.7 ps. The trials ran at 833.33 ps. The sdc
+check of sign-off failed that period against the locked 0.8333 ns, so the
+closing run is at 833.3 ps (``runs/speed_grade_trials.rst``). The worst flat
 setup paths of both are the top's output ports (``scan_out[15]``,
 ``prim_ready``) and its input capture in ``u_input``, which the top's own
 sign-off read at +20 ps or more in T5.

@@ -15,6 +15,16 @@ trials ran before the closing run, on the commits between 0f5e9f6 and
 15c7598, with the layout tool on 6 to 10 threads. Sign-off's ``ir`` ran
 on T3's and T5's tops and T4's tile.
 
+The trials ran at 833.33 ps. A first closing run at commit 15c7598 stopped
+at the tile's sign-off, whose ``sdc`` check failed that period against the
+locked 0.8333 ns::
+
+    FAIL  sdc          19 of 20 items passed, 375 s
+            fail period/func: clk: 0.83333 ns (at most 0.8333, [[timing.clock]] period_ns)
+
+The period is now 833.3 ps, and the closing run was started again at commit
+85b3d87. The 0.03 ps moves no figure of this record by a reported digit.
+
 2 Release 1.2 at 833.33 ps
 ==========================
 

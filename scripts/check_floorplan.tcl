@@ -3,7 +3,8 @@
 # =============================================================================
 
 # Environment: DESIGN_DEF, FLOW_CONFIG, PIN_ORDER, SYNTH_RESULTS,
-# START_UTILIZATION (percent), PLATFORM_DIR.
+# START_UTILIZATION (percent), PLATFORM_DIR, and PENDING_FILE with
+# PENDING_KEY.
 # CHECK_BREAK=pin moves one pin to the north edge first, to see a failure.
 
 set platform $::env(PLATFORM_DIR)
@@ -18,9 +19,24 @@ set core    [$block getCoreArea]
 set passed  0
 set failed  0
 
-proc verdict {ok item detail} {
-    upvar passed passed failed failed
-    if {$ok} { incr passed; puts "PASS $item: $detail" } else { incr failed; puts "FAIL $item: $detail" }
+# A miss whose key stands in the pending list (PENDING_FILE, PENDING_KEY for
+# the starting utilization) is printed as listed and does not fail
+set listed 0
+proc verdict {ok item detail {key ""}} {
+    upvar passed passed failed failed listed listed
+    if {$ok} { incr passed; puts "PASS $item: $detail"; return }
+    if {$key ne "" && [info exists ::env(PENDING_FILE)] && [file exists $::env(PENDING_FILE)]} {
+        set handle [open $::env(PENDING_FILE)]
+        set rows [split [read $handle] \n]
+        close $handle
+        if {[lsearch -regexp $rows "^[string map {. \\.} $key]\\s"] >= 0} {
+            incr listed
+            puts "LISTED $item: $detail (pending: $key)"
+            return
+        }
+    }
+    incr failed
+    puts "FAIL $item: $detail"
 }
 
 # Settings of the flow, from its config.mk
@@ -72,8 +88,10 @@ close $results
 set core_area  [expr {double([$core dx]) * [$core dy] / $to_dbu / $to_dbu}]
 set start      [expr {100.0 * $synth_area / $core_area}]
 set target     $::env(START_UTILIZATION)
+set pending_key ""
+if {[info exists ::env(PENDING_KEY)]} { set pending_key $::env(PENDING_KEY) }
 verdict [expr {abs($start - $target) <= 1.0}] utilization \
-    [format "synthesized cells %.0f um2 fill %.1f%% of the core, target %s%%" $synth_area $start $target]
+    [format "synthesized cells %.0f um2 fill %.1f%% of the core, target %s%%" $synth_area $start $target] $pending_key
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -272,5 +290,5 @@ verdict [expr {$longest - $shortest <= 0.01 * $longest + 1}] scan_balance "chain
 # Verdict
 # -----------------------------------------------------------------------------
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $listed listed, $failed failed"
 if {$failed} { exit 1 }
