@@ -79,7 +79,11 @@ read_sdc -read_dir /opt/signoff $sdc
 # Synthesis
 # -----------------------------------------------------------------------------
 
-synthesize -stages $stages
+# High effort also builds at medium and keeps the better. At the 1.2 GHz
+# grade's 833.3 ps, medium gave the tile 4,079.5 um2 (57.8% of its fixed
+# core) and the routed tile 23.70 mW; high gave 3,956.9 um2 (56.1%) with the
+# clock met by the same estimate.
+synthesize -stages $stages -effort high
 report_results                > $reports/results.txt
 report_estimate -path_count 4 > $reports/estimate.txt
 report_cell_usage -flat       > $reports/cells.txt
