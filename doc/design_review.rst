@@ -477,15 +477,18 @@ test or run that covers it.
        thirteen.
      - sign-off's bench check of release 1.3 and ``make bench-eco2``
    * - 45
-     - The grade's tile netlist fills release 1.3's core to 56.93%, and the
+     - The grade's tile netlist fills release 1.3's core to 56.93% (57.79%
+       at the closing run's 833.3 ps), and the
        starting utilization check allows 56% within 0.42 points, so ``make
        start-utilization-tile`` and ``make spares-tile`` fail. The plan
        called the figure a report.
      - serious
      - The outline stays release 1.3's, as the grade requires, and the
-       check stays as it is. The miss stands in ``signoff/pending`` with
-       its figure, and the plan says so (section 5).
-     - ``make start-utilization-tile``, a listed miss
+       check stays as it is. Synthesis runs at high effort, which builds
+       the tile in 3,956.9 um2, 56.06% of the core. Until then the miss
+       stood in ``signoff/pending``, and the CI floorplan check prints a
+       listed miss as listed.
+     - ``make start-utilization-tile``, 56.06% in make signoff run 9
    * - 46
      - Trial T1's top held 2,594 hold buffers against the bound of 1,900.
        549 sat on the tiles' hit outputs into the merge queues, whose

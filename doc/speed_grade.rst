@@ -285,17 +285,20 @@ release 1.2's.
    tile clock pins                           tree builder   balanced by    ``flow/atlas_binner/clock_balance.tcl``
                                                             mean arrival
    routed extraction                         layout tool    OpenRCX        ``flow/common/open_extraction.tcl``
+   synthesis effort                          medium         high           synthesis script (``tools/``)
    flat timing setup margin                  20 ps          10 ps          ``scripts/checks.mk``
    hold-buffer bounds                        report         1,000, 1,900   ``scripts/checks.mk``
    ========================================= ============== ============== ===================================
 
 The tile's outline was set at RTL freeze from release 1.0's netlist at 56%
 utilization, and the grade keeps it, 139 rows of 3,483 sites. The grade's
-own netlist, synthesized for 833.33 ps, fills it to 56.93%, and ``make
-start-utilization-tile`` holds it to 56% within 0.42 points, so that check
-fails. The outline stays, as the grade requires, and the miss stands in
-``signoff/pending``. The spare list's utilization check
-(``make spares-tile``) reads the same figure.
+netlist, synthesized at medium effort, filled it to 56.93% at the trials'
+833.33 ps and to 57.79% at 833.3 ps, over the 56% within 0.42 points that
+``make start-utilization-tile`` holds, and the routed tile of the latter
+drew 23.70 mW against the goal of 23.2 mW. Synthesis now runs at high
+effort, which also builds at medium and keeps the better. It builds the
+tile in 3,956.9 um2 (28,035 cells), 56.06% of the core, with the clock met
+by the same estimate.
 
 6 Trials
 ========
@@ -329,7 +332,13 @@ Flat timing (``make flat-timing``) read T3 at setup +3.7 ps and hold at FF
 +11.9 ps, T5 at setup +8.5 ps and hold at FF +11.7 ps, and T6 at setup
 +10.1 ps and hold at FF +11.7 ps. The trials ran at 833.33 ps. The sdc
 check of sign-off failed that period against the locked 0.8333 ns, so the
-closing run is at 833.3 ps (``runs/speed_grade_trials.rst``). The worst flat
+closing run is at 833.3 ps (``runs/speed_grade_trials.rst``).
+
+Make signoff run 9 at commit 1a417d5 built both levels with every setting
+of Table 7 and gave SIGNOFF PASS at both levels (``runs/make_signoff.rst``,
+section 10). Flat timing then read hold at FF in scan shift at +6.4 ps on
+the AXI4-Lite output ports, under the 7 ps goal, which stays open in
+``signoff/pending``. The worst flat
 setup paths of both are the top's output ports (``scan_out[15]``,
 ``prim_ready``) and its input capture in ``u_input``, which the top's own
 sign-off read at +20 ps or more in T5.

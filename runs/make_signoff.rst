@@ -29,6 +29,12 @@ HOME, on eight threads. Table 1 gives the runs and their wall times.
    7     84bedf7 ``signoff SIGNOFF_ARGS=--record``         PASS, 26 checks       PASS, 28 checks      71 min
    8     750b729 ``signoff SIGNOFF_ARGS=--record``         PASS, 26 checks       PASS, 28 checks;     149 min
                                                                                  release 1.3 PASS, 29
+   9a    15c7598 ``signoff SIGNOFF_ARGS=--record``         FAIL, ``sdc``         not reached          stopped
+                 (release 1.4)                                                                        after 20 min
+   9b    85b3d87 ``signoff SIGNOFF_ARGS=--record``         FAIL, ``goals``       not judged           stopped
+                 (release 1.4)                             (23.70 mW)                                 after 52 min
+   9     1a417d5 ``signoff SIGNOFF_ARGS=--record``         PASS, 26 checks       PASS, 28 checks      69 min
+                 (release 1.4)
    ===== ======= ========================================= ===================== ==================== =======
 
 In run 2 the tile reached GDS after one minute and its sign-off ended after
@@ -431,3 +437,85 @@ run and then release 1.3's ran beside it from the tile's and release 1.3's
 sign-off on. CI on a clean clone of ``200bcb0``, whose changes after
 ``750b729`` are documents and the picture script, passed in 16 minutes
 beside release 1.3's release run.
+
+10 Run 9, Release 1.4
+=====================
+
+Run 9 is the closing run of release 1.4, the 1.2 GHz speed grade, at
+commit ``1a417d5``, in a fresh clone with an empty HOME, with the flows on
+eight threads and sign-off on twelve (``make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=12``). It built both levels from the RTL at 833.3 ps, ran the
+sign-off command on each, and then the own checks and reports, in 69
+minutes. CI on a clean clone of the same commit ran beside it. Both levels
+passed::
+
+    SIGNOFF PASS shadow_tile_1200: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS atlas_binner_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Two attempts came before it. Run 9a at ``15c7598`` ran the trials' period
+of 833.33 ps, and the tile's ``sdc`` check failed it against the locked
+0.8333 ns (``fail period/func: clk: 0.83333 ns (at most 0.8333``). It was
+stopped. Run 9b at ``85b3d87`` ran 833.3 ps, where synthesis at medium
+effort built the tile 1.5% larger (29,768 cells, 4,079.5 um2), and the
+tile's ``goals`` check failed its power (``power_mw=23.698`` against 23.2).
+It was stopped during the top's sign-off. Synthesis at high effort then
+built the tile in 3,956.9 um2 (``tools/synth.tcl``).
+
+Table 9 gives the figures of both levels, and Table 10 the own checks.
+
+.. table:: Table 9. Sign-off figures of run 9
+
+   ============================ ============== ==============
+   Figure                       Tile           Top
+   ============================ ============== ==============
+   setup at SS                  +15.7 ps       +25.0 ps
+   hold at FF                   +11.5 ps       +13.4 ps
+   power, peak workload         22.742 mW      260.95 mW (block)
+   cell area                    4,678.14 um2   4,550.2 um2
+   synthesized cells            28,035         20,862
+   clock insertion at SS        228.3 ps       386.1 ps clk, 381.4 ps axi_clk
+   clock skew                   24.6 ps        45.8 ps
+   static drop, own share       0.139%         1.785%
+   ============================ ============== ==============
+
+.. table:: Table 10. Own checks of run 9
+
+   ============================ ============================================ =======
+   Check                        Result                                       Verdict
+   ============================ ============================================ =======
+   ``scan-chains-tile``         4 chains of 1,334 flops, 1,590 edges         pass
+   ``scan-chains-top``          16 chains of 3,062 to 3,064 flops, 3,320     pass
+                                edges, three inverting
+   ``four-state-reset``         RTL, 2,391 cycles, 0 unknown samples         pass
+   ``four-state-reset-netlist`` routed netlists, 2,391 cycles, 0 unknown     pass
+                                samples
+   ``flat-timing``              func SS setup +12.8 ps, FF hold +11.5 ps;    fail
+                                scan_shift FF hold +6.4 ps, under 7 ps
+   ``vt-share-tile``, ``-top``  SLVT 10.2% and 1.8%                          pass
+   ``start-utilization-tile``   56.06% of the core, 56% within 0.42          pass
+   ``hold-buffers-tile``,       532 within 1,000 and 1,634 within 1,900      pass
+   ``-top``
+   ``instance-ir``              worst sum 0.928% (``g_tile[0]``, VSS) at     pass
+                                1.25 times peak power, top 1.143%
+   ``spares-tile``, ``-top``    273 and 195 spares, each fixed, tied and     pass
+                                dont_touch
+   ``spare-reach-top``          34 of 34 gates within 30 um, 13.2 um at most pass
+   ============================ ============================================ =======
+
+Flat timing missed its hold goal in scan shift at FF on the AXI4-Lite
+output ports::
+
+    s_axi_rdata[27] (output)              269.4  275.7    6.4 (MET)
+    s_axi_bresp[1] (output)               269.4  276.3    6.9 (MET)
+
+Their least output delay of 0 counts from the mean clock arrival, which
+flat timing takes over every register of the block and the top alone over
+its own. The top alone reads them at +13.4 ps. The miss stands in
+``signoff/pending``, so release 1.4 is not signed off. The top's routed
+stage repairs hold to 10 ps against its own mean, and the tiles' balance
+put the block's mean about 7 ps after it at FF in scan shift.
+
+``signoff run --release`` ran in the run's clone on both levels:
+
+{RELEASE}
+

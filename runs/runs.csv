@@ -147,3 +147,14 @@ shadow_tile,func,make_signoff_8,750b729,signoff,24.3,0.0,10.9,25,0,4656,SS/FF; s
 atlas_binner,func,make_signoff_8,750b729,signoff,33.3,0.0,12.7,50,0,4537,SS/FF; sign-off 1.6d; SIGNOFF PASS; release 1.2's top again; block 241.40 mW; final DEF at run 7's digest
 atlas_binner_eco2,func,make_signoff_8,750b729,signoff,31.7,0.0,12.7,,0,4537,SS/FF; sign-off 1.6d; SIGNOFF PASS; release 1.3 metal-only ECO; 0 cells added/removed/moved/resized; 25 nets rerouted on M1-M4; 241.40 mW
 atlas_binner_eco2,func,flat_timing_8,750b729,signoff,24.4,0.0,10.9,,,,SS/FF; both levels flat with release 1.3's top
+shadow_tile_1200,func,grade_T1,0f5e9f6,signoff,15.5,0.0,11.8,,0,,SS/FF; trial; sign-off slack/electrical/power only; 833.33 ps; 22.94 mW; 487 hold buffers
+atlas_binner_1200,func,grade_T1,0f5e9f6,signoff,46.4,0.0,12.4,,0,,SS/FF; trial; recovery guard 50 ps; top own 79.84 mW; 2594 hold buffers; flat hold FF +4.0
+atlas_binner_1200,func,grade_T2,0f5e9f6,signoff,15.8,0.0,12.2,,0,,SS/FF; trial; recovery guard 20 ps; 2610 hold buffers
+atlas_binner_1200,func,grade_T3,406decd,signoff,19.0,0.0,12.5,,0,,SS/FF; trial; tiles balanced by latest register; 2165 hold buffers; flat setup +3.7
+shadow_tile_1200,func,grade_T4,406decd,signoff,16.2,0.0,11.7,,0,,SS/FF; trial; outputs 30 ps least delay; 22.98 mW; 495 hold buffers
+atlas_binner_1200,func,grade_T5,72f9fa6,signoff,20.0,0.0,12.3,,0,,SS/FF; trial; tiles balanced by mean; 1770 hold buffers; flat setup +8.5
+atlas_binner_1200,func,grade_T6,72f9fa6,signoff,30.1,0.0,12.3,,0,,SS/FF; trial; routed margin 30 ps; flat setup +10.1 hold +11.7
+shadow_tile_1200,func,make_signoff_9b,85b3d87,signoff,,,,,,4832,SS/FF; sign-off 1.6d; SIGNOFF FAIL goals; power 23.698 mW over 23.2; medium-effort synthesis 29768 cells
+shadow_tile_1200,func,make_signoff_9,1a417d5,signoff,15.7,0.0,11.5,249,0,4678,SS/FF; sign-off 1.6d; SIGNOFF PASS; 833.3 ps; 22.742 mW; 532 hold buffers
+atlas_binner_1200,func,make_signoff_9,1a417d5,signoff,25.0,0.0,13.4,11,0,4550,SS/FF; sign-off 1.6d; SIGNOFF PASS; block 260.95 mW; 1634 hold buffers
+atlas_binner_1200,func,flat_timing_9,1a417d5,signoff,12.8,0.0,6.4,,,,SS/FF; both levels flat; scan_shift FF hold 6.4 under 7 on s_axi_rdata/bresp; listed

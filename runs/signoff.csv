@@ -17,6 +17,24 @@ atlas_binner,setup_slack_ns,0.033318
 atlas_binner,synth_cells,20721
 atlas_binner,timed_endpoints,31406
 atlas_binner,wire_length_um,543854
+atlas_binner_1200,bench_bin_interval_x100,198
+atlas_binner_1200,bench_cycles,1800
+atlas_binner_1200,bench_first_write_cycles,20
+atlas_binner_1200,bench_tile_interval_x100,100
+atlas_binner_1200,bench_workload_from_ns,1036
+atlas_binner_1200,bench_workload_to_ns,2981
+atlas_binner_1200,cell_area_um2,4550.23
+atlas_binner_1200,core_area_um2,21933.9
+atlas_binner_1200,die_area_um2,89250
+atlas_binner_1200,excepted_endpoints,0
+atlas_binner_1200,exceptions,2
+atlas_binner_1200,hold_slack_ns,0.01343
+atlas_binner_1200,period_ns,0.8333
+atlas_binner_1200,power_mw,260.951
+atlas_binner_1200,setup_slack_ns,0.024991
+atlas_binner_1200,synth_cells,20862
+atlas_binner_1200,timed_endpoints,31410
+atlas_binner_1200,wire_length_um,547778
 atlas_binner_eco1,bench_bin_interval_x100,198
 atlas_binner_eco1,bench_cycles,1800
 atlas_binner_eco1,bench_first_write_cycles,20
@@ -71,3 +89,21 @@ shadow_tile,setup_slack_ns,0.02428
 shadow_tile,synth_cells,28484
 shadow_tile,timed_endpoints,21572
 shadow_tile,wire_length_um,203370
+shadow_tile_1200,bench_bin_interval_x100,198
+shadow_tile_1200,bench_cycles,1800
+shadow_tile_1200,bench_first_write_cycles,20
+shadow_tile_1200,bench_tile_interval_x100,100
+shadow_tile_1200,bench_workload_from_ns,1036
+shadow_tile_1200,bench_workload_to_ns,2981
+shadow_tile_1200,cell_area_um2,4678.14
+shadow_tile_1200,core_area_um2,7058.72
+shadow_tile_1200,die_area_um2,7200.74
+shadow_tile_1200,excepted_endpoints,0
+shadow_tile_1200,exceptions,2
+shadow_tile_1200,hold_slack_ns,0.011471
+shadow_tile_1200,period_ns,0.8333
+shadow_tile_1200,power_mw,22.7422
+shadow_tile_1200,setup_slack_ns,0.015698
+shadow_tile_1200,synth_cells,28035
+shadow_tile_1200,timed_endpoints,21572
+shadow_tile_1200,wire_length_um,210314
