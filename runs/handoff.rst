@@ -174,3 +174,37 @@ at SS reads 45.8 ps against release 1.2's 47.4 ps, on the discard count
 path that the ECO's load on ``global_write`` slowed. As in section 6, the
 set reads hold at FF under sign-off's figures, on input paths. The
 bad-input runs of section 3 were not made again.
+
+8 Release 1.4, Run 9
+====================
+
+``make handoff`` and ``make handoff-check`` ran in the clone of make
+signoff run 9 at commit ``1a417d5`` after the run. They gathered release
+1.4's set into ``build/handoff/``, both levels' GDS, LEF, Liberty of three
+corners, netlists, SPEF and SDCs of both modes at 833.3 ps, with the drop
+maps of every tile instance at 1.25 times peak power, and loaded each level
+alone. Every session loaded and timed with no unconstrained endpoint in
+functional mode, and the target ended with status 0. Table 8 gives the
+slacks that the set read alone.
+
+.. table:: Table 8. Slacks of release 1.4's set loaded alone, run 9 (ps)
+
+   ============ ========== ====== ======== ======
+   Level        Mode       Corner Setup    Hold
+   ============ ========== ====== ======== ======
+   shadow_tile  func       SS     15.7     4.5
+   shadow_tile  func       FF     351.1    5.0
+   shadow_tile  scan_shift SS     5643.0   14.2
+   shadow_tile  scan_shift FF     5808.7   7.4
+   atlas_binner func       SS     30.4     20.3
+   atlas_binner func       FF     192.2    2.2
+   atlas_binner scan_shift SS     5491.6   39.3
+   atlas_binner scan_shift FF     5726.2   15.4
+   ============ ========== ====== ======== ======
+
+As in sections 6 and 7, the set reads hold at FF under sign-off's figures
+(tile +11.5 ps, top +13.4 ps), on input paths, since the set's SDC counts
+each port from a named reference register and the top sees the tile
+through its Liberty view. The top's functional hold at FF reads +2.2 ps
+alone, against +6.8 ps for release 1.3's set. The bad-input runs of
+section 3 were not made again.

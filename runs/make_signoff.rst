@@ -517,5 +517,8 @@ put the block's mean about 7 ps after it at FF in scan shift.
 
 ``signoff run --release`` ran in the run's clone on both levels:
 
-{RELEASE}
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS shadow_tile_1200: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+{TOPRELEASE}
 
