@@ -524,7 +524,7 @@ put the block's mean about 7 ps after it at FF in scan shift.
     SIGNOFF PASS atlas_binner_1200: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The tile's release run started after the tile's sign-off and took 32
-minutes, and the top's started after the top's sign-off and took 45, both
+minutes at most, and the top's started after the top's sign-off and took 45 at most, both
 beside the run's own checks and hand-off. The release bars pass at both
 levels, but release 1.4 stays open on the flat hold of the AXI4-Lite
 outputs in scan shift and on the top's pin places
