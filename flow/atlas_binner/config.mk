@@ -77,6 +77,8 @@ export MAX_ROUTING_LAYER   = M7
 export IO_PLACER_H         = M4 M6
 export IO_PLACER_V         = M5 M7
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+# Release 1.3's pin places, which every grade keeps
+export TOP_PIN_PLACES      = $(TOP_FLOW)/pin_places.txt
 
 # -----------------------------------------------------------------------------
 # Placement

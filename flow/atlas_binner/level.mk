@@ -19,7 +19,7 @@ TOP_CONFIG     := $(TOP_FLOW)/config.mk
 TOP_FLOORPLAN  := $(addprefix $(TOP_FLOW)/,barred_cells.tcl geometry.tcl floorplan.tcl taps.tcl grid.tcl \
                                   route_layers.tcl) \
                   flow/common/scan_swap.tcl
-TOP_PLACE      := $(addprefix $(TOP_FLOW)/,pins.tcl scan_stitch.tcl place_repair.tcl) \
+TOP_PLACE      := $(addprefix $(TOP_FLOW)/,pins.tcl pin_places.txt scan_stitch.tcl place_repair.tcl) \
                   $(addprefix flow/common/,post_global_place.tcl flow_checks.tcl release_regions.tcl)
 TOP_DONT_USE   := $(TILE_DONT_USE)
 

@@ -1,72 +1,71 @@
 # =============================================================================
-# pins.tcl : top pin sides from the data flow
+# pins.tcl : top pins at the standard grade's places
 # =============================================================================
 
-source [file join [file dirname [info script]] geometry.tcl]
+# Every grade of the block keeps the standard grade's pin places, so that
+# either drops into the same SoC floorplan. The places are those of release
+# 1.3's abstract, written into TOP_PIN_PLACES by scripts/top_pin_places.py.
+# Release 1.3 chose them from the data flow: the primitive input and the
+# scan inputs on the north edge, the chunk port, AXI4-Lite and the scan
+# outputs on the south edge, and the core clock and reset at mid-height on
+# the east edge. Each pin's rectangle is drawn on its layer and fixed, so
+# that the pin placer leaves it.
 
-proc ports {pattern} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        set name [$bterm getName]
-        if {[string match $pattern $name] && [$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND"} {
-            lappend names $name
+set block  [ord::get_db_block]
+set to_dbu [$block getDbUnitsPerMicron]
+
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { lappend ports [$bterm getName] }
+}
+
+set handle [open $::env(TOP_PIN_PLACES)]
+set places [dict create]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 6} { utl::error FLW 912 "Unparsed line in $::env(TOP_PIN_PLACES): $line" }
+    lassign $line name layer x1 y1 x2 y2
+    if {[dict exists $places $name]} { utl::error FLW 913 "Pin $name stands twice in $::env(TOP_PIN_PLACES)." }
+    dict set places $name [list $layer $x1 $y1 $x2 $y2]
+}
+close $handle
+
+foreach port $ports {
+    if {![dict exists $places $port]} { utl::error FLW 914 "Port $port is missing from $::env(TOP_PIN_PLACES)." }
+}
+foreach name [dict keys $places] {
+    if {$name ni $ports} { utl::error FLW 915 "Pin $name of $::env(TOP_PIN_PLACES) is no port of the top." }
+}
+
+# A pin of odd size in database units has no centre on the grid, so each
+# rectangle is drawn as listed rather than through place_pin
+set tech [ord::get_db_tech]
+dict for {name place} $places {
+    lassign $place layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {[$tech findLayer $layer] eq "NULL"} { utl::error FLW 918 "Pin $name names no layer $layer." }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $to_dbu)} }]
+    $bpin setPlacementStatus FIRM
+}
+
+# Each pin must stand exactly where the list puts it
+set moved 0
+dict for {name place} $places {
+    lassign $place layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    if {![llength $names]} { utl::error FLW 940 "No port matches $pattern." }
-    return [lsort -dictionary $names]
+    set want [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $to_dbu)} }]]
+    if {$boxes ne [list $want]} {
+        utl::warn FLW 916 "Pin $name stands at $boxes, not at $want."
+        incr moved
+    }
 }
-
-proc edge {side low high} {
-    return "$side:[microns $low]-[microns $high]"
-}
-
-# The spine and the bank column share the north and south edges. Pins keep
-# 2 um from the die's corners.
-set east_end [expr {[$die xMax] - [dbu 2.0]}]
-
-# -----------------------------------------------------------------------------
-# Primitive input on the north edge
-# -----------------------------------------------------------------------------
-
-# The geometry pipe sits north, so the input register and the draw-ID queues
-# take the top of the spine.
-set primitive [concat [ports prim_valid] [ports prim_ready] [ports prim_data*]]
-set_io_pin_constraint -pin_names $primitive -region [edge top $spine_west $east_end]
-
-# -----------------------------------------------------------------------------
-# Chunk port and AXI4-Lite on the south edge
-# -----------------------------------------------------------------------------
-
-# The tile-list writer and the fabric sit south. The chunk port takes the
-# part under the bank column, where chunk_output gathers the four banks, and
-# AXI4-Lite the part under the spine and the last tile.
-set chunk [concat [ports chunk_valid] [ports chunk_ready] [ports chunk_data*]]
-set axi   [ports s_axi_*]
-set split [expr {$map_x - [dbu 8.0]}]
-set_io_pin_constraint -pin_names $chunk -region [edge bottom $split $east_end]
-set_io_pin_constraint -pin_names [concat $axi [ports axi_clk] [ports axi_rst_n]] \
-    -region [edge bottom [expr {$spine_west - [dbu 70.0]}] $split]
-
-# -----------------------------------------------------------------------------
-# Core clock and reset on the east edge
-# -----------------------------------------------------------------------------
-
-# clk enters at mid-height, between the middle bank slices, so the tree has
-# the same reach to the north and south tiles, and rst_n beside it reaches
-# the reset pipeline in the middle of the spine. axi_clk serves only the
-# AXI4-Lite channel registers at the south end and enters beside them.
-set middle [expr {([slice_y 1] + [slice_y 2] + $list_height) / 2}]
-set_io_pin_constraint -pin_names [concat [ports clk] [ports rst_n]] \
-    -region [edge right [expr {$middle - [dbu 1.0]}] [expr {$middle + [dbu 1.0]}]]
-
-# -----------------------------------------------------------------------------
-# Scan
-# -----------------------------------------------------------------------------
-
-# Each chain starts in the north half, runs through a tile there and one in
-# the south half, and ends in the south, so the inputs and the enable are on
-# the north edge over the tile column and the outputs on the south edge.
-set_io_pin_constraint -pin_names [concat [ports scan_en] [ports scan_in*]] \
-    -region [edge top [expr {$spine_west - [dbu 60.0]}] [expr {$spine_west - [dbu 2.0]}]]
-set_io_pin_constraint -pin_names [ports scan_out*] \
-    -region [edge bottom [expr {$spine_west - [dbu 130.0]}] [expr {$spine_west - [dbu 72.0]}]]
+if {$moved} { utl::error FLW 917 "$moved pins are not at their listed places." }
+utl::report "Placed [dict size $places] pins at the places of $::env(TOP_PIN_PLACES)"
