@@ -133,6 +133,12 @@ export SETUP_SLACK_MARGIN     = 5
 # also repairs hold in scan shift.
 export ROUTED_SETUP_MARGIN    = 30
 export SHIFT_SDC_FILE         = $(PROJECT_ROOT)/constraints/atlas_binner.scan_shift.sdc
+# In scan shift, flat timing counts the port budgets from a mean that takes
+# in the tiles' registers, which sit later at FF than the top's. Run 9 read
+# that reference 8.4 ps later than the top's own on s_axi_rdata[27], and
+# flat hold at +6.4 ps against the goal of 7. The shift round holds the
+# outputs this much more.
+export SHIFT_OUTPUT_HOLD_GUARD = 10
 # Threshold recovery keeps the routed margin. Release 1.2 kept 50 ps here,
 # since the layout tool's extraction read long M7 wires over the spine's
 # buses up to a quarter lighter than sign-off. The flow now extracts as

@@ -53,6 +53,15 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Sign-off's flat timing counts the shift port budgets from the mean over
+# every register of the hierarchy. The tiles' registers sit later at FF
+# than the top's, so the flat reference is later than the top's own, and
+# output hold is tighter there: make signoff run 9 read the reference of
+# s_axi_rdata[27] at 261.4 ps in flat timing against 253.0 ps here, and
+# flat hold +6.4 ps against +14.7 ps. The outputs keep that much more
+# hold here, so that repair holds them against the flat reference.
+set_output_delay {*}[at_mean_arrival scan_clk] -min [expr {-$::env(SHIFT_OUTPUT_HOLD_GUARD)}] [all_outputs]
 set shift_hold [sta::worst_slack -min]
 utl::report [format "Scan shift hold %.1f ps against a margin of %.1f" $shift_hold $::env(HOLD_SLACK_MARGIN)]
 if {$shift_hold < $::env(HOLD_SLACK_MARGIN)} {
