@@ -73,10 +73,13 @@ hold-buffers-tile`` and ``make hold-buffers-top``.
                                                                                            +11.7
    T6    the top's routed margin at 30 ps             top   +30.1    +12.3   79.66 1,770   +10.1,
                                                                                            +11.7
+   T7    release 1.3's pin places; outputs held 10 ps top   +30.3    +13.3   --    1,591   +15.7,
+         more in scan shift                                                                +11.5
    ===== ============================================ ===== ======== ======= ===== ======= =========
 
 T1's flat figures come from the plan's review, which ran ``make flat-timing``
-on it. T2 and T3 reuse T1's tile, and T5 and T6 T4's.
+on it. T2 and T3 reuse T1's tile, T5 and T6 T4's, and T7 the tile of make
+signoff run 9.
 
 4 Hold Buffers at the Top
 =========================
@@ -140,7 +143,62 @@ The top's port paths read about 11 ps worse in flat timing than at the top
 alone in every trial from T5 on. The cause was not traced further. It
 stays a weakness of the margin: T6's flat setup keeps 0.1 ps over the goal.
 
-6 Not Run
+6 Pin Places and Scan-Shift Hold
+================================
+
+Make signoff run 9 left two items open: the top's pins had moved along
+their edges against release 1.3's abstract (``runs/lef_comparison.rst``),
+and flat hold at FF in scan shift read +6.4 ps on ``s_axi_rdata[27]``
+against the goal of 7. T7 took both on, at commit 7fc88a9, in a copy of
+run 9's build, so that the tile stood unchanged and the top was built
+again from its floorplan (``make gds-top views-top``, eight threads).
+
+The pins are placed from ``flow/atlas_binner/pin_places.txt``, which
+``scripts/top_pin_places.py`` writes from release 1.3's abstract. The pin
+hook draws each rectangle on its layer and fixes it. OpenROAD's
+``place_pin`` centres a pin on the database grid, and release 1.3's M7
+pins are 69 nm long, so it put them 1 nm off; the hook therefore draws the
+rectangles as listed and checks each one after. It failed as it should
+on a list with ``chunk_data[5]`` taken out (``FLW-0914``). ``make
+lef-compare LEF_REFERENCE=...`` then passed at both levels::
+
+    pin shapes         578 of 578 common pins match
+    lef_compare: PASS: atlas_binner outline and pins match
+
+In scan shift, both clock ports carry one shift clock, and the port
+budgets count from the mean arrival over every register that it reaches.
+At the top alone those are the top's registers. In flat timing the tiles'
+registers count as well, about 5,350 a tile against the top's 6,327, and
+at FF they sit about 10 ps after the top's (262.6 against 253.0 ps, from
+the two references below), since the tiles are balanced against the top's
+mean at SS. Run 9's database, timed again in the layout tool with its
+shift constraints, put the reference of ``s_axi_rdata[27]`` at 253.0 ps.
+Flat timing put it at 261.4 ps, 8.4 ps later::
+
+    top alone   u_regs.rdata[27] launch 212.1, arrival 275.7, reference 253.0 + 8.0   +14.7 ps
+    flat        u_regs.rdata[27] launch 212.1, arrival 275.7, reference 261.4 + 8.0    +6.4 ps
+
+The routed stage's shift round now holds every output
+``SHIFT_OUTPUT_HOLD_GUARD`` = 10 ps more than the shift constraints ask
+(``flow/atlas_binner/eco.tcl``). An estimate of the flat mean from the
+tiles' pin arrivals and the views' mean insertion at FF gave 15.3 ps, 7 ps
+over the measured gap, because the views' insertion is taken at an ideal
+slew and the arrivals at the early derate, so the measured gap was used.
+In T7 the round found 15 endpoints under its margin, the worst
+``s_axi_rdata[9]`` at +6.9 ps, and ended at +13.3 ps with 320 hold buffers
+and 76 resized cells. The top's hold buffers stayed within the bound
+(1,591 of 1,900). ``signoff run --only slack`` read +30.3 ps setup and
++13.3 ps hold, and ``make flat-timing`` read::
+
+    func       SS setup   15.7 tns   0.0 hold  28.7 | joined   10.5  28.7 | tiles   15.7  28.7 | top   25.8  33.2
+    func       FF setup  191.3 tns   0.0 hold  11.5 | joined  191.3  11.5 | tiles  351.1  11.5 | top  191.3  13.3
+    scan_shift SS setup 5502.8 tns   0.0 hold  28.7 | joined 5491.8  28.7 | tiles 9182.4  28.7 | top 5502.8  33.2
+    scan_shift FF setup 5726.8 tns   0.0 hold  11.5 | joined 5721.0  11.5 | tiles 9517.8  11.5 | top 5726.8  13.3
+
+Every mode and corner now holds the goals of 10 and 7 ps. T7's power and
+drop were not measured; the closing run that followed measures them.
+
+7 Not Run
 =========
 
 No trial ran sign-off's full set of checks, and the drop of the top with
