@@ -59,7 +59,6 @@ proc register_sinks {net} {
     return $sinks
 }
 
-# The clock net some buffer levels above a net, through buffers only
 # The clock net some buffer levels above a net, through buffers only. A net
 # that a clock gate or a port drives is never taken, since a clock gate is a
 # weak driver and each copy adds a load to the net it is fed from.
@@ -208,6 +207,7 @@ foreach inst [$block getInsts] {
 }
 set moved 0
 set index 0
+set heads {}
 dict for {name registers} $capture {
     set leaf   [$block findNet $name]
     set driver [driver_of $leaf]
@@ -223,6 +223,7 @@ dict for {name registers} $capture {
         foreach pin [[$driver getInst] getITerms] {
             if {[$pin isInputSignal]} { $pin disconnect; $pin connect $feed }
         }
+        lappend heads [$driver getInst]
         incr moved [llength $registers]
         continue
     }
@@ -246,6 +247,7 @@ dict for {name registers} $capture {
     }
     $copy setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
     $copy setPlacementStatus PLACED
+    lappend heads $copy
     incr index
 }
 utl::report "Input capture registers: $moved clock pins, [dict size $gates] of them clock gates, moved\
@@ -263,6 +265,126 @@ source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 
 balance_trees placement "Trees as built"
 balance_tiles placement "Tiles as built"
+
+# -----------------------------------------------------------------------------
+# The input capture lead, bounded
+# -----------------------------------------------------------------------------
+
+# Sign-off holds every register at a port within 5% of the period of its
+# clock's mean register arrival, 41.7 ps at 833.3 ps. One level up is not
+# one fixed time: in make signoff run 10 the input FIFO's three write gates,
+# moved one level up, put their 478 registers 52 ps before the mean at SS.
+# Each moved leaf whose registers lead their clock's mean by more than
+# INPUT_CLOCK_LEAD_MAX at the slow corner, on placement wires, therefore
+# gets buffers of the tree's threshold in front of its input, the one of
+# INPUT_LEAD_DELAY_CELLS that leaves the largest lead within the bound, so
+# that the lead keeps as much of the input paths' hold as the bound allows
+# and scales with the tree between the corners. The bound leaves room for
+# the longer clock wires of the routed design.
+
+# Register clock pins behind an instance, through buffers, inverters and
+# clock gates
+proc registers_behind {inst} {
+    set found {}
+    set nets {}
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+    }
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink   [$iterm getInst]
+            set master [[$sink getMaster] getName]
+            if {[string match SDF* $master]} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} { lappend found "[$sink getName]/CLK" }
+            } elseif {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
+                foreach pin [$sink getITerms] {
+                    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Late arrival and clock of every register clock pin, by name without escapes
+proc register_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [get_pins -quiet -hierarchical */CLK] {
+        if {![get_property $pin is_register_clock]} continue
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} continue
+        dict set arrivals [string map {\\ {}} [get_full_name $pin]] \
+            [list [get_property $pin arrival_max_rise] [get_property [lindex $clocks 0] full_name]]
+    }
+    return $arrivals
+}
+
+# How far a head's registers lead their clock's mean arrival at the slow corner
+proc head_lead {head} {
+    set arrivals [register_arrivals]
+    set total 0.0
+    set count 0
+    set clock ""
+    foreach name [registers_behind $head] {
+        set key [string map {\\ {}} $name]
+        if {![dict exists $arrivals $key]} { utl::error FLW 965 "No arrival at $name." }
+        lassign [dict get $arrivals $key] arrival clock
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {$count == 0} { return 0.0 }
+    return [expr {[mean_arrival $clock max] - $total / $count}]
+}
+
+# One buffer in front of a head's input, named for its head and step
+proc add_lead_delay {head cell name} {
+    foreach pin [$head getITerms] {
+        if {[$pin isInputSignal]} { set input $pin }
+    }
+    balance_edit placement {
+        insert_buffer -load_pins [list [get_pins [$head getName]/[[$input getMTerm] getName]]] \
+            -buffer_cell $cell -buffer_name $name -net_name $name
+    }
+}
+
+set bound   $::env(INPUT_CLOCK_LEAD_MAX)
+set delays  0
+foreach head $heads {
+    set lead  [head_lead $head]
+    set start $lead
+    set step  0
+    set cells {}
+    while {$lead > $bound && $step < 3} {
+        set prefix "input_lead_delay_[regsub -all {[^A-Za-z0-9]+} [$head getName] _]_$step"
+        set best  ""
+        set chosen ""
+        foreach cell $::env(INPUT_LEAD_DELAY_CELLS) {
+            add_lead_delay $head $cell ${prefix}_try
+            set tried [head_lead $head]
+            balance_edit placement { remove_tile_step ${prefix}_try }
+            if {$chosen eq "" || ($tried <= $bound && ($best > $bound || $tried > $best)) \
+                    || ($best > $bound && $tried < $best)} {
+                set best   $tried
+                set chosen $cell
+            }
+        }
+        add_lead_delay $head $chosen $prefix
+        lappend cells $chosen
+        set lead [head_lead $head]
+        incr step
+        incr delays
+    }
+    utl::report [format "Input lead of %s: %d registers %.1f ps before the mean, %.1f ps after %d delay buffers %s" \
+        [$head getName] [llength [registers_behind $head]] $start $lead $step $cells]
+    if {$lead > $bound} {
+        utl::error FLW 966 [format "The registers behind %s still lead by %.1f ps, over %s ps." \
+            [$head getName] $lead $::env(INPUT_CLOCK_LEAD_MAX)]
+    }
+}
+utl::report "Input leads within $::env(INPUT_CLOCK_LEAD_MAX) ps, $delays delay buffers"
 
 # The trees are taken as they now stand, so that setup repair may still
 # move a register's clock a little where that closes a near miss.

@@ -118,6 +118,16 @@ export TOP_SDC_FILE           = $(SDC_FILE)
 # is taken this many buffer levels above its leaf, for hold at its inputs
 export SRAM_CLOCK_LEAD        = 2
 export INPUT_CLOCK_LEAD       = 1
+# Sign-off holds the registers at ports within 5% of the period (41.7 ps)
+# of their clock's mean arrival. The capture registers' lead is held to
+# this many ps at SS on placement wires, by LVT buffers of the tree's
+# threshold in front of their leaf. In trial T9 the input FIFO's registers
+# led by 62.1 ps on placement wires, 39.9 after one buffer, and 25 ps at
+# sign-off, where routed wires and the routed stage's threshold recovery,
+# which took the buffer to RVT, had slowed it; the top kept 1,777 hold
+# buffers. A bound of 30 (trial T8) took 2,000, 640 of them at input ports.
+export INPUT_CLOCK_LEAD_MAX   = 40
+export INPUT_LEAD_DELAY_CELLS = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_$(CLOCK_TREE_VT))
 
 # Hold is repaired on the routed design's extracted wires alone, with 10 ps
 # in hand at both corners
