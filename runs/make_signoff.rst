@@ -530,3 +530,33 @@ levels, but release 1.4 stays open on the flat hold of the AXI4-Lite
 outputs in scan shift and on the top's pin places
 (``runs/lef_comparison.rst``), which neither sign-off run judges.
 
+
+11 Run 10, Release 1.4 with Release 1.3's Pins
+==============================================
+
+Run 10 at commit ``79bcb90`` carried trial T7's changes: the top's pins at
+release 1.3's places and the shift round's 10 ps output guard
+(``runs/speed_grade_trials.rst``, section 6). It ran in a fresh clone with
+an empty HOME, with the flows on eight threads and sign-off on twelve
+(``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``), in 69 minutes.
+The tile passed as in run 9, with the same figures to the last digit, and
+the top failed one check::
+
+    SIGNOFF PASS shadow_tile_1200: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    FAIL  clocks       11 of 13 items passed, 376 s
+            fail port_skew/func/SS/clk: 0.053735 ns (at most 0.041665), u_input.u_input.g_entry[0].entry[148]$_DFF_P_/CLK at 0.3214, mean 0.3751; 478 of 707 port registers over
+            fail port_skew/func/TT/clk: 0.042411 ns (at most 0.041665), u_input.u_input.g_entry[0].entry[148]$_DFF_P_/CLK at 0.2429, mean 0.2853; 8 of 707 port registers over
+    SIGNOFF FAIL atlas_binner_1200 (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The input FIFO's 478 registers that capture ``prim_data`` were clocked
+52 ps before the mean at SS, one tree level above their leaf. Section 7
+of the trials record gives the cause and the bound on that lead that
+followed (commit ``95a670a``). Every other check of the top passed: setup
++30.3 ps, hold +13.3 ps, block power 261.00 mW, cell area 4,538.3 um2 and
+static drop 1.785%. So did every own check: flat timing read func SS
+setup +15.7 ps and hold at FF +11.5 ps in both modes, the top kept 1,591
+hold buffers, and the worst drop at 1.25 times peak power was 0.928%
+(``g_tile[0]``, VSS), the top's own 1.180% on VDD. The tile's release run,
+started beside the top's sign-off, was stopped once the top had failed,
+and the figures that ``--record`` wrote into the clone's
+``runs/signoff.csv`` were not taken into the repository.

@@ -8,7 +8,8 @@ Speed Grade Closure Trials
 Release 1.4 closes both levels at 833.33 ps (Shadow Atlas Binner Release
 1.4 Speed Grade Plan). Release 1.2's routed layouts were first timed at the
 new periods, and six trials then built both levels from the RTL, each in a
-clone of its own with a build folder under ``/var/cache``. Each trial was
+clone of its own with a build folder under ``/var/cache``. T7 to T9 came
+after make signoff runs 9 and 10, in copies of those runs' builds. Each trial was
 judged by sign-off's ``slack``, ``electrical`` and ``power`` checks, the
 project's hold-buffer count and, from T3 on, ``make flat-timing``. The
 trials ran before the closing run, on the commits between 0f5e9f6 and
@@ -75,11 +76,15 @@ hold-buffers-tile`` and ``make hold-buffers-top``.
                                                                                            +11.7
    T7    release 1.3's pin places; outputs held 10 ps top   +30.3    +13.3   --    1,591   +15.7,
          more in scan shift                                                                +11.5
+   T8    input capture lead held to 30 ps on          top   --       --      --    2,000   --
+         placement wires
+   T9    input capture lead held to 40 ps on          top   +29.9    +12.5   --    1,777   --
+         placement wires
    ===== ============================================ ===== ======== ======= ===== ======= =========
 
 T1's flat figures come from the plan's review, which ran ``make flat-timing``
-on it. T2 and T3 reuse T1's tile, T5 and T6 T4's, and T7 the tile of make
-signoff run 9.
+on it. T2 and T3 reuse T1's tile, T5 and T6 T4's, T7 the tile of make
+signoff run 9, and T8 and T9 that of run 10.
 
 4 Hold Buffers at the Top
 =========================
@@ -198,7 +203,67 @@ and 76 resized cells. The top's hold buffers stayed within the bound
 Every mode and corner now holds the goals of 10 and 7 ps. T7's power and
 drop were not measured; the closing run that followed measures them.
 
-7 Not Run
+7 Input Capture Lead and Port Skew
+==================================
+
+Make signoff run 10, at commit 79bcb90 with T7's changes, failed the top's
+``clocks`` check (``runs/make_signoff.rst``, section 11)::
+
+    fail port_skew/func/SS/clk: 0.053735 ns (at most 0.041665), u_input.u_input.g_entry[0].entry[148]$_DFF_P_/CLK at 0.3214, mean 0.3751; 478 of 707 port registers over
+    fail port_skew/func/TT/clk: 0.042411 ns (at most 0.041665), u_input.u_input.g_entry[0].entry[148]$_DFF_P_/CLK at 0.2429, mean 0.2853; 8 of 707 port registers over
+
+Sign-off holds every register at a port within 5% of the period of its
+clock's mean register arrival. Sign-off's clock arrivals at SS, grouped by
+register, put the 239 ``g_entry[0]`` and 239 ``head_word`` registers of
+the input FIFO at 323.1 and 323.0 ps against the mean of 375.1 ps, and
+every other group of more than 100 registers between 375.6 and 381.3 ps.
+These are the registers that capture ``prim_data``. The top's tree
+finishing step takes the clock of each register whose D input reaches an
+input port within two logic levels, or of the clock gate in front of it,
+from a copy of its leaf buffer fed one level higher
+(``INPUT_CLOCK_LEAD``), for hold at the port. The FIFO's three write
+gates were moved so, and one level there was 52 ps at SS. No trial had
+run the ``clocks`` check: T7 ran ``--only slack``.
+
+The finishing step now bounds the lead in time. After the move it reads,
+at SS on placement wires, how far each moved leaf's registers stand
+before their clock's mean arrival, and where that exceeds
+``INPUT_CLOCK_LEAD_MAX`` it puts a buffer in front of the leaf, the one
+of twelve LVT sizes that leaves the largest lead within the bound, up to
+three in a row (``flow/atlas_binner/clock_tree_finish.tcl``). T8 and T9
+ran the scripts of commit 95a670a, T8 with the bound at 30 ps and T9 at
+40 ps, in a copy of run 10's build, with the
+tile unchanged and the top rebuilt from its floorplan (``make gds-top
+views-top``, eight threads). Of the seven moved leaves, only the one of
+the FIFO's gates exceeded either bound::
+
+    T8  Input lead of input_lead_buffer_3: 478 registers 62.1 ps before the mean, 26.4 ps after 2 delay buffers
+    T9  Input lead of input_lead_buffer_3: 478 registers 62.1 ps before the mean, 39.9 ps after 1 delay buffers
+
+With 30 ps, T8's top took 2,000 hold buffers against the bound of 1,900
+(``make hold-buffers-top``: input ports 640, scan 636, registers 619,
+output ports 101, SRAMs 4), since the FIFO's registers lost the lead that
+had held their input paths. With 40 ps, T9 took 1,777 (input ports 512,
+scan 657, registers 532, output ports 71, SRAMs 4, tile 1), against
+run 10's 1,591 with 284 at input ports. ``signoff run --only
+clocks,slack`` on T9's top passed both checks, with setup +29.9 ps and
+hold +12.5 ps. Its arrivals at SS put the FIFO's registers at 352.6 and
+352.0 ps against the mean of 377.1 ps, a lead of 25 ps, 16.7 ps within
+the bound of 41.7. The lead fell from 39.9 ps on placement wires to 25 ps
+since the routed stage's threshold recovery took the delay buffer from
+LVT to RVT (``BUFx8_ASAP7_75t_R`` in T9's final DEF) and the clock wires
+were routed.
+
+The threshold recovery skips cells named ``clk*`` alone, so the copies of
+leaf buffers that clock the SRAMs and the input capture registers, and
+now the lead's delay buffer, can go to RVT after the tree was built
+(five of eight SRAM copies and six of seven input copies in T9). The
+routed stage repairs hold after that swap, so timing reads them as they
+stand, but the tree's reason for LVT, stages that scale alike between the
+corners, does not hold for them. This is a known weakness, not mended in
+release 1.4.
+
+8 Not Run
 =========
 
 No trial ran sign-off's full set of checks, and the drop of the top with
