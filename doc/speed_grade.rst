@@ -337,8 +337,15 @@ closing run is at 833.3 ps (``runs/speed_grade_trials.rst``).
 Make signoff run 9 at commit 1a417d5 built both levels with every setting
 of Table 7 and gave SIGNOFF PASS at both levels (``runs/make_signoff.rst``,
 section 10). Flat timing then read hold at FF in scan shift at +6.4 ps on
-the AXI4-Lite output ports, under the 7 ps goal, which stays open in
-``signoff/pending``. The worst flat
+the AXI4-Lite output ports, under the 7 ps goal, and the top's pins had
+moved against release 1.3's abstract. Trial T7 placed the pins from
+release 1.3's list and held the top's outputs 10 ps more in scan shift.
+Run 10 with them failed sign-off's port skew at the top, since the input
+FIFO's capture registers, clocked one tree level early, led the mean by
+52 ps, and trials T8 and T9 bounded that lead. Run 11 at commit 95a670a
+then gave SIGNOFF PASS at both levels with every own check passing
+(``runs/make_signoff.rst``, section 12, and
+``runs/speed_grade_trials.rst``, sections 6 and 7). The worst flat
 setup paths of both are the top's output ports (``scan_out[15]``,
 ``prim_ready``) and its input capture in ``u_input``, which the top's own
 sign-off read at +20 ps or more in T5.

@@ -208,3 +208,38 @@ each port from a named reference register and the top sees the tile
 through its Liberty view. The top's functional hold at FF reads +2.2 ps
 alone, against +6.8 ps for release 1.3's set. The bad-input runs of
 section 3 were not made again.
+
+9 Release 1.4, Run 11
+=====================
+
+``make handoff`` and ``make handoff-check`` ran in the clone of make
+signoff run 11 at commit ``95a670a`` after the run. They gathered release
+1.4's set into ``build/handoff/``, both levels' GDS, LEF, Liberty of three
+corners, netlists, SPEF and SDCs of both modes at 833.3 ps, with the drop
+maps of every tile instance at 1.25 times peak power, and loaded each level
+alone. Every session loaded and timed with no unconstrained endpoint in
+functional mode, each GDS's top cell matched its LEF's size, and the
+target ended with status 0. Table 9 gives the slacks that the set read
+alone.
+
+.. table:: Table 9. Slacks of release 1.4's set loaded alone, run 11 (ps)
+
+   ============ ========== ====== ======== ======
+   Level        Mode       Corner Setup    Hold
+   ============ ========== ====== ======== ======
+   shadow_tile  func       SS     15.7     4.6
+   shadow_tile  func       FF     351.1    5.0
+   shadow_tile  scan_shift SS     5643.0   14.2
+   shadow_tile  scan_shift FF     5808.7   7.4
+   atlas_binner func       SS     29.9     24.0
+   atlas_binner func       FF     187.6    6.5
+   atlas_binner scan_shift SS     5508.8   31.5
+   atlas_binner scan_shift FF     5724.0   12.8
+   ============ ========== ====== ======== ======
+
+As in sections 6 to 8, the set reads hold at FF under sign-off's figures
+(tile +11.5 ps, top +12.5 ps), on input paths, since the set's SDC counts
+each port from a named reference register and the top sees the tile
+through its Liberty view. The top's functional hold at FF reads +6.5 ps
+alone, against +2.2 ps in run 9's set and +6.8 ps in release 1.3's. The
+bad-input runs of section 3 were not made again.

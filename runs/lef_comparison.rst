@@ -50,3 +50,39 @@ fix is to place the top's pins from release 1.3's list, as the tile's are
 placed from ``flow/shadow_tile/pin_order.txt``. It stands open in
 ``signoff/pending``, and release 1.4 does not yet drop into release 1.3's
 floorplan at the top's pins.
+
+3 Release 1.4 at Release 1.3's Pin Places
+=========================================
+
+The top's pins are now placed from ``flow/atlas_binner/pin_places.txt``,
+which ``scripts/top_pin_places.py`` writes from release 1.3's abstract
+(``runs/speed_grade_trials.rst``, section 6). Release 1.3's abstracts were
+built again at commit 750b729 in a clone of their own, with ``make gds-top``
+and then ``make handoff-eco2``; ``make handoff-eco2`` alone stopped there,
+since it does not build release 1.2's final top that the ECO starts from
+(``ORD-0007``, ``build/atlas_binner/final/atlas_binner.odb does not
+exist``). The pin list written again from that abstract equals the
+committed one line for line. ``make lef-compare
+LEF_REFERENCE=FOLDER`` in the clone of make signoff run 11 at commit
+95a670a, on the views that ``make handoff`` wrote, passed at both
+levels::
+
+    size               188.669 BY 38.166        188.669 BY 38.166        same
+    pins               324                      324                      same
+    pin layers         324 of 324 common pins match
+    pin shapes         324 of 324 common pins match
+    lef_compare: PASS: shadow_tile outline and pins match
+    size               255 BY 350               255 BY 350               same
+    pins               580                      580                      same
+    pin direction      580 of 580 common pins match
+    pin layers         580 of 580 common pins match
+    pin shapes         580 of 580 common pins match
+    common pin shapes  970                      970                      same
+    lef_compare: PASS: atlas_binner outline and pins match
+
+The obstructions of both levels, one rectangle over the whole outline on
+each layer up to M6 at the tile and M9 at the top, are also the same.
+Release 1.4 keeps release 1.3's outlines, pin order, pin sides, layers
+and shapes at both levels, and the bump array, which the grid's
+configuration fixes, is release 1.3's. Pin sides follow from the shapes,
+which match to 1 nm.

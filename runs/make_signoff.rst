@@ -560,3 +560,85 @@ hold buffers, and the worst drop at 1.25 times peak power was 0.928%
 started beside the top's sign-off, was stopped once the top had failed,
 and the figures that ``--record`` wrote into the clone's
 ``runs/signoff.csv`` were not taken into the repository.
+
+12 Run 11, Release 1.4
+======================
+
+Run 11 is the closing run of release 1.4, at commit ``95a670a``, which
+adds to run 10 the bound on the input capture registers' lead
+(``runs/speed_grade_trials.rst``, section 7). It ran in a fresh clone with
+an empty HOME, with the flows on eight threads and sign-off on twelve
+(``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``), and built both
+levels from the RTL at 833.3 ps, ran the sign-off command on each, and
+then the own checks and reports, in 72 minutes. Both levels passed, and
+no step failed::
+
+    SIGNOFF PASS shadow_tile_1200: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  clocks       13 of 13 items passed, 327 s
+    SIGNOFF PASS atlas_binner_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    make signoff: no step failed; a level that is OPEN has rows in signoff/pending
+
+The tile is run 9's and run 10's to the last digit, since nothing of its
+flow changed. The top's tree finishing step put one ``BUFx8`` in front of
+the input FIFO's gates and left the six other moved leaves as they were::
+
+    Input lead of input_lead_buffer_3: 478 registers 62.1 ps before the mean, 39.9 ps after 1 delay buffers BUFx8_ASAP7_75t_L
+    Input leads within 40 ps, 1 delay buffers
+
+Table 11 gives the figures of both levels, and Table 12 the own checks.
+
+.. table:: Table 11. Sign-off figures of run 11
+
+   ============================ ============== ==============================
+   Figure                       Tile           Top
+   ============================ ============== ==============================
+   setup at SS                  +15.7 ps       +29.9 ps
+   hold at FF                   +11.5 ps       +12.5 ps
+   power, peak workload         22.742 mW      261.15 mW (block)
+   cell area                    4,678.14 um2   4,558.42 um2
+   synthesized cells            28,035         20,862
+   clock insertion at SS        228.3 ps       377.1 ps clk, 380.9 ps axi_clk
+   clock skew                   24.6 ps        47.4 ps
+   port skew at SS              10.4 ps        26.9 ps (at most 41.7)
+   static drop, own share       0.139%         1.785%
+   ============================ ============== ==============================
+
+.. table:: Table 12. Own checks of run 11
+
+   ============================ ============================================ =======
+   Check                        Result                                       Verdict
+   ============================ ============================================ =======
+   ``scan-chains-tile``         4 chains of 1,334 flops, 1,590 edges         pass
+   ``scan-chains-top``          16 chains of 3,062 to 3,064 flops, 3,320     pass
+                                edges, three inverting
+   ``four-state-reset``         RTL, 2,391 cycles, 0 unknown samples         pass
+   ``four-state-reset-netlist`` routed netlists, 2,391 cycles, 0 unknown     pass
+                                samples
+   ``flat-timing``              func SS setup +15.7 ps; FF hold +11.5 ps in  pass
+                                func and scan_shift
+   ``vt-share-tile``, ``-top``  SLVT 10.2% and 2.2%                          pass
+   ``start-utilization-tile``   56.06% of the core, 56% within 0.42          pass
+   ``hold-buffers-tile``,       532 within 1,000 and 1,777 within 1,900      pass
+   ``-top``
+   ``instance-ir``              worst sum 0.928% (``g_tile[0]``, VSS) at     pass
+                                1.25 times peak power, top 1.179%
+   ``spares-tile``, ``-top``    273 and 195 spares, each fixed, tied and     pass
+                                dont_touch
+   ``spare-reach-top``          34 of 34 gates within 30 um, 16.5 um at most pass
+   ============================ ============================================ =======
+
+Flat timing read every mode and corner::
+
+    func       SS setup   15.7 tns   0.0 hold  28.7 | joined    9.2  28.7 | tiles   15.7  28.7 | top   23.2  28.7
+    func       FF setup  186.3 tns   0.0 hold  11.5 | joined  186.3  11.5 | tiles  351.1  11.5 | top  186.3  12.5
+    scan_shift SS setup 5497.0 tns   0.0 hold  28.7 | joined 5485.8  28.7 | tiles 9182.4  28.7 | top 5497.0  28.7
+    scan_shift FF setup 5721.5 tns   0.0 hold  11.5 | joined 5715.6  11.5 | tiles 9517.8  11.5 | top 5721.5  12.5
+
+The joined figures, with a gate's inputs switching together, are reported
+and not judged. The top's hold buffers by cause (``make hold-causes-top``)
+were 606 at input ports, 553 in scan shift with a later capture clock, 282
+between the two clocks, 125 with a later capture clock, 98 in scan shift
+within the skew bound and 113 of other causes. Global routing left 249
+gcell edges of the tile and 5 of the top over the router's adjusted
+capacity (``make overflow-tile overflow-top``), and detailed routing ended
+with no violation at either level.

@@ -158,3 +158,11 @@ shadow_tile_1200,func,make_signoff_9b,85b3d87,signoff,,,,,,4832,SS/FF; sign-off 
 shadow_tile_1200,func,make_signoff_9,1a417d5,signoff,15.7,0.0,11.5,249,0,4678,SS/FF; sign-off 1.6d; SIGNOFF PASS; 833.3 ps; 22.742 mW; 532 hold buffers
 atlas_binner_1200,func,make_signoff_9,1a417d5,signoff,25.0,0.0,13.4,11,0,4550,SS/FF; sign-off 1.6d; SIGNOFF PASS; block 260.95 mW; 1634 hold buffers
 atlas_binner_1200,func,flat_timing_9,1a417d5,signoff,12.8,0.0,6.4,,,,SS/FF; both levels flat; scan_shift FF hold 6.4 under 7 on s_axi_rdata/bresp; listed
+atlas_binner_1200,func,grade_T7,7fc88a9,signoff,30.3,0.0,13.3,,,,SS/FF; trial; release 1.3's pin places; shift round holds outputs 10 ps more; flat setup +15.7 hold +11.5; 1591 hold buffers
+atlas_binner_1200,func,grade_T8,95a670a,route,,,,,,,trial; input capture lead bounded to 30 ps on placement wires; 2000 hold buffers over 1900
+atlas_binner_1200,func,grade_T9,95a670a,signoff,29.9,0.0,12.5,,,,SS/FF; trial; input capture lead bounded to 40 ps; lead 25 ps at sign-off; clocks PASS; 1777 hold buffers
+shadow_tile_1200,func,make_signoff_10,79bcb90,signoff,15.7,0.0,11.5,249,0,4678,SS/FF; sign-off 1.6d; SIGNOFF PASS; as run 9
+atlas_binner_1200,func,make_signoff_10,79bcb90,signoff,30.3,0.0,13.3,,0,4538,SS/FF; sign-off 1.6d; SIGNOFF FAIL clocks; port skew 53.7 ps over 41.7 at the input FIFO's capture registers
+shadow_tile_1200,func,make_signoff_11,95a670a,signoff,15.7,0.0,11.5,249,0,4678,SS/FF; sign-off 1.6d; SIGNOFF PASS; 833.3 ps; 22.742 mW; 532 hold buffers
+atlas_binner_1200,func,make_signoff_11,95a670a,signoff,29.9,0.0,12.5,5,0,4558,SS/FF; sign-off 1.6d; SIGNOFF PASS; block 261.15 mW; 1777 hold buffers; port skew 26.9 ps
+atlas_binner_1200,func,flat_timing_11,95a670a,signoff,15.7,0.0,11.5,,,,SS/FF; both levels flat; both modes; joined inputs setup 9.2 at SS (report only)
