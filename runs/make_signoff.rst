@@ -642,3 +642,18 @@ within the skew bound and 113 of other causes. Global routing left 249
 gcell edges of the tile and 5 of the top over the router's adjusted
 capacity (``make overflow-tile overflow-top``), and detailed routing ended
 with no violation at either level.
+
+``signoff run --release`` ran in the run's clone on both levels, the
+tile's from the tile's sign-off on and the top's from the top's, beside
+the run's own checks and hand-off::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS shadow_tile_1200: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS atlas_binner_1200: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The tile's release run took 31 minutes and the top's 33. Release 1.4 is
+signed off at both levels, and its hand-off set
+(``runs/handoff.rst``, section 9) and LEF comparison
+(``runs/lef_comparison.rst``, section 3) come from this run's clone.
