@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 32000
+cells = 16000
 
 # -----------------------------------------------------------------------------
 # Power grid and routing
