@@ -1356,6 +1356,49 @@ module atlas_binner_tb;
     u_axi.read_expect(light_address(2, 3), 0);
   endtask
 
+  // An AXI4-Lite reset must not repeat the last write either, when the
+  // hand-off has seen an odd number of transfers. Light 0 sends one entry
+  // to bin 0, and the frames run under a pool limit of 0, so each frame end
+  // discards one open chunk, counts it and sets both flags after the last
+  // write has cleared them. The reset that follows must leave all three.
+  task automatic check_axi_replay(int transfers);
+    logic [31:0] data;
+    longint      accept_edge;
+    int          frame_ends;
+    int          waited;
+    logic [11:0] target [2]   = '{DISCARD_COUNT_ADDRESS, STATUS_ADDRESS};
+    logic [31:0] clear [2]    = '{32'd0, STATUS_OVERFLOW | STATUS_FRAME_DONE};
+    logic [31:0] expected [2] = '{32'd1, STATUS_OVERFLOW | STATUS_FRAME_DONE};
+
+    start_frame_with_limit(0);
+    u_axi.write_ok(light_address(0, 3), 32'h8000_03E8);
+    light_shadow[3] = 32'h8000_03E8;
+    foreach (target[n]) begin
+      pulse_axi_reset();
+      for (int i = 0; i < transfers - 1; i++)
+        u_axi.read_ok(ID_ADDRESS, data);
+      u_axi.write_ok(target[n], clear[n]);
+
+      // an end-of-frame primitive at x 5 on the +X face of light 0
+      frame_ends = u_board.idle_frame_ends;
+      waited = 0;
+      send({1'b1, 22'd1, {3{24'd0, 24'd0, 24'd5}}}, 1, accept_edge);
+      while (u_board.idle_frame_ends == frame_ends && waited < 20000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (u_board.idle_frame_ends == frame_ends)
+        report("no frame-end beat for a frame that discards its one chunk");
+      frames_since_reset++;
+
+      repeat (4) @(negedge clk);
+      pulse_axi_reset();
+      u_axi.read_expect(target[n], expected[n]);
+    end
+    pulse_core_reset();
+    wait_ready();
+  endtask
+
   // Core resets with the tile pipelines full, in workload traffic, which
   // keeps every face unit busy, and in manyface traffic, which takes several
   // dispatch rounds. They come at several depths into the traffic, with the
@@ -1416,6 +1459,8 @@ module atlas_binner_tb;
 
     check_replay(1);
     check_replay(3);
+    check_axi_replay(1);
+    check_axi_replay(3);
     check_reset_values(1);
     reset_after_responses();
 
