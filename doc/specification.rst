@@ -874,8 +874,12 @@ RTL, section 5).
                           mid-traffic, from a random start state, in each cycle of a
                           transfer between the clocks, an access in the first cycle
                           after, no replay of the last write, each reset after a read
-                          of ``ID`` and after an SLVERR, and six core resets with
-                          every face unit busy or several dispatch rounds in flight
+                          of ``ID`` and after an SLVERR, six core resets with every
+                          face unit busy or several dispatch rounds in flight, and
+                          an AXI4-Lite reset after one and after three accesses whose
+                          last clears ``DISCARD_COUNT`` or ``STATUS``, with a
+                          discarding frame end between, that must keep the count
+                          and both flags
    +test=axi              every register, both responses, read and write arbitration,
                           accesses to one address in order
    +test=eof              culled end-of-frame primitive, back-to-back end-of-frame

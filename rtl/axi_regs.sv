@@ -219,7 +219,10 @@ module axi_regs (
   // ===========================================================================
 
   // Either reset clears this half, so that no answer to an access made
-  // before a reset can complete one made after it.
+  // before a reset can complete one made after it. No request starts while
+  // either reset holds the half: the axi_clk half clears its toggle up to
+  // one clk cycle later, and until then the toggles still differ after an
+  // odd number of accesses.
 
   logic        handoff_reset_n;
   logic        light_wait;
@@ -242,7 +245,7 @@ module axi_regs (
 
   assign handoff_reset_n = core_reset_n && axi_reset_n;
 
-  assign start        = (request_toggle != response_toggle) && !light_wait;
+  assign start        = handoff_reset_n && (request_toggle != response_toggle) && !light_wait;
   assign light_offset = request_word[9:4] - 6'd4;
   assign global_hit   = (request_word[9:3] == 7'd0) && (request_word[2:0] <= 3'd4);
   assign light_hit    = (light_offset[5:3] == 3'd0) && (request_word[3:0] <= 4'd9);
