@@ -89,12 +89,18 @@ credits for each tile after reset, and the tile holds six hit credits for each
 lane. The tile sends a beat on lane L only with a hit credit in hand, and the
 top sends a primitive only with a primitive credit in hand.
 
+``rst_n`` is the top's core reset, low for at least eight ``clk`` cycles. The
+tile takes a primitive or a configuration write from the second ``clk`` edge
+at which ``rst_n`` is sampled high.
+
 2 Primitive
 ===========
 
 A primitive is accepted at a rising edge of ``clk`` at which ``prim_valid``
 and ``prim_ready`` are both high. ``prim_ready`` never depends on
-``prim_valid`` in the same cycle. Table 3 gives the fields of ``prim_data``.
+``prim_valid`` in the same cycle. Once ``prim_valid`` is high, it and
+``prim_data`` hold until the primitive is accepted. Table 3 gives the fields
+of ``prim_data``.
 
 =========== ======= ================================================
 Bits        Field   Meaning
@@ -256,7 +262,8 @@ Bits        Field      Meaning
 =========== ========== ====================================================
 127:0       entries    entry j in bits 32j+31 to 32j, in list order
 151:128     index      chunk index, below the pool limit
-175:152     prev       index of the bin's previous chunk in this frame
+175:152     prev       index of the bin's previous chunk in this frame,
+                       0 when prev_valid is 0
 176         prev_valid 1 when prev holds an index
 186:177     bin        bin index {y, x}
 189:187     count      entries held, 1 to 4
@@ -342,8 +349,12 @@ Address               Name          Type Reset        Function
 0x100 + 0x40 L + 4 R  LIGHT         RW   0x00000000   light L (0 to 7), register R (0 to 9)
 ===================== ============= ==== ============ ==========================================
 
-``STATUS.busy`` is 1 while any accepted primitive has not made all its
-appends, and during a flush. ``STATUS.frame_end`` is 1 from the acceptance of an
+``STATUS.busy`` is 1 while an accepted primitive, a culled one included, has
+not been binned by every light and made all its appends, and while a bank
+walks its map in a flush. Chunks and the frame-end beat that wait for the
+chunk port do not hold it. The bit is registered one ``clk`` edge behind the
+other bits, so a read accepted at ``clk`` edge ``A`` returns ``busy`` for the
+state after edge ``A - 1``. ``STATUS.frame_end`` is 1 from the acceptance of an
 end-of-frame primitive until ``prim_ready`` rises again. Reserved bits read 0
 and ignore writes.
 
@@ -372,23 +383,24 @@ R   Name      Fields
 9   FACE_5    face -Z
 === ========= ================================================================
 
-A scale of 6 or 7 is taken as 5. Light registers should be written while
-``STATUS.busy`` is 0. A write while binning takes effect within eight cycles
-of its response, and each primitive then in flight may see the old or the new
-value of each field.
+A scale of 6 or 7 is taken as 5 in binning and reads back as written. Light
+registers should be written while ``STATUS.busy`` is 0. A light write applies
+to every primitive accepted after its response. Each primitive in flight at
+the response may see the old or the new value of each field.
 
 6.3 Accesses
 ------------
 
 A write needs ``s_axi_awvalid`` and ``s_axi_wvalid``, and both are accepted in
-the same cycle. The port handles one access at a time. When a read and a write
-are both waiting, the kind not served last goes first, and its response
-precedes the other's acceptance, so accesses to one address take effect in
-that order. Each access gets its response once the register has been read or
-written. The response codes and the read data are defined by the protocol
-only while their valid is high. Between responses they hold the values of
-section 7.1, which are OKAY and 0 from the third edge of each AXI4-Lite
-reset until the first response after it.
+the same cycle. The port handles one access at a time. The next access is
+accepted only after the master has taken the previous response. The port picks
+the next access at the ``axi_clk`` edge before it accepts it. When a read and
+a write are both valid at that edge, the kind not served last goes first, so
+accesses to one address take effect in that order. Each access gets its
+response once the register has been read or written. The response codes and
+the read data are defined by the protocol only while their valid is high.
+Between responses they hold the values of section 7.1, which are OKAY and 0
+from the third edge of each AXI4-Lite reset until the first response after it.
 
 Table 9 gives the responses.
 
@@ -404,8 +416,10 @@ access accepted before a core reset, still open     SLVERR   see section 7
 A write of 1 to ``STATUS.overflow`` and a discard in the same cycle leave the
 bit set. A write of 1 to ``STATUS.frame_done`` and a frame end meet as
 section 6.4 gives. A write to ``DISCARD_COUNT`` and a discard in the same cycle leave
-the count at 1. A write to ``POOL_LIMIT`` takes effect at the next frame
-start. The first frame after a core reset starts when the map clear ends,
+the count at 1. A new ``POOL_LIMIT`` applies from a frame start. A write that
+takes effect at or before the ``clk`` edge at which a frame-end beat is
+accepted governs the frame that starts there, and a later one the frame
+after. The first frame after a core reset starts when the map clear ends,
 under the reset value of ``POOL_LIMIT``.
 
 6.4 Frame done
@@ -496,9 +510,11 @@ edge at which ``rst_n`` is sampled low until the map clear ends, and a
 transfer made at that first edge counts as made before the reset. The ready
 signals ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from
 the first ``axi_clk`` edge after that ``clk`` edge until the map clear ends.
-``STATUS.frame_done`` is cleared from the third ``clk`` edge at which
-``rst_n`` is sampled low (section 6.4). It has no reset other than the core
-reset, so it is unknown from power-up until the first core reset.
+``prim_ready`` rises again at the 258th ``clk`` edge after the first edge at
+which ``rst_n`` is sampled high. ``STATUS.frame_done`` is cleared from the
+third ``clk`` edge at which ``rst_n`` is sampled low (section 6.4). It has no
+reset other than the core reset, so it is unknown from power-up until the
+first core reset.
 They, ``s_axi_bvalid`` and ``s_axi_rvalid`` are also low from the second
 ``axi_clk`` edge at which ``axi_rst_n`` is sampled low until two edges after it
 is sampled high. A transfer made at either of the first two ``axi_clk``
@@ -520,9 +536,9 @@ The response codes and the read data come from two registers of the
 ``s_axi_rdata``. Both load only through the answer clock gate, which is
 enabled in the cycle in which an access is answered and while the
 registered AXI4-Lite reset is asserted. In the reset cycles the registers
-load OKAY and 0. Release 1.0 left the response codes and read data unknown
-after the first reset until the first response, and releases from 1.1 on
-give OKAY and 0 there.
+load OKAY and 0, and a write's answer loads read data 0. Release 1.0 left
+the response codes and read data unknown after the first reset until the
+first response, and releases from 1.1 on give OKAY and 0 there.
 
 Table 10a gives the values by reset. In it, edge 1 is the first ``axi_clk``
 edge at which ``axi_rst_n`` is sampled low and edge ``L`` the last, with
@@ -548,9 +564,11 @@ registers may still hold an earlier value.
    answered at edge 1                      master may take it at edge 2, and the registers hold OKAY
                                            and 0 from edge 3
    ``rst_n`` alone, no access open         unchanged
-   ``rst_n`` alone, access open            the access is answered with SLVERR and 0 at the next
-                                           ``axi_clk`` edge after the core reset reaches the
-                                           ``axi_clk`` half, and the registers then hold that answer
+   ``rst_n`` alone, access open            the access is answered with SLVERR and 0 at the first
+                                           ``axi_clk`` edge after ``clk`` edge ``R + 1``, where ``R``
+                                           is the first ``clk`` edge that samples ``rst_n`` low
+                                           (``R + 2`` when ``R`` is an ``axi_clk`` edge, ``R + 3``
+                                           otherwise), and the registers then hold that answer
    ``rst_n`` then ``axi_rst_n``, access    the SLVERR answer is dropped if its valid has not been
    open                                    taken, and the registers hold OKAY and 0 from edge 3
    ======================================= ===========================================================

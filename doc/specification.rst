@@ -233,8 +233,8 @@ four slots are refilled at the next edge, and ``prim_ready`` rises only
 after a cycle past the beat in which all four hold fresh words. An assertion
 in ``atlas_binner`` checks this rule, because a primitive takes far longer to
 reach a bank than the refill, so no test at the ports sees it broken. No
-chunk of the next frame can leave before the beat, and no index of one frame
-is issued again in the next.
+chunk of the next frame can leave before the beat. No index held in advance
+in one frame is used in the next.
 
 After a core reset the banks clear their maps in 256 cycles, and
 ``prim_ready`` stays low during the clear as well.
@@ -348,8 +348,10 @@ that the spine registers are balanced against the tiles' port registers.
 The ``clk`` and ``axi_clk`` trees are balanced against each other from their
 ports, so that the hand-off paths see no more skew than the ``clk`` tree has
 within itself. The SRAM clock pins are taken off the clock net while the tree
-is built and then hung on leaves of the register tree. The SRAMs are then
-clocked with the bank registers, not ahead of them on a tree of their own.
+is built. Each SRAM is then clocked by a copy of the leaf buffer of its
+nearest registers, fed ``SRAM_CLOCK_LEAD`` (two) buffer levels above that
+leaf. The SRAM clock therefore leads those registers, so that the SRAM
+inputs meet their hold time (section 4.4).
 
 Every pipeline register group is gated by its valid and ready through
 ``clock_gate``, whose test enable is ``scan_en``. Flat timing across both
