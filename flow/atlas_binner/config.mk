@@ -129,9 +129,10 @@ export INPUT_CLOCK_LEAD       = 1
 export INPUT_CLOCK_LEAD_MAX   = 40
 export INPUT_LEAD_DELAY_CELLS = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_$(CLOCK_TREE_VT))
 
-# Hold is repaired on the routed design's extracted wires alone, with 10 ps
-# in hand at both corners
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired on the routed design's extracted wires alone, with 8 ps
+# in hand at both corners. Sign-off and flat timing then read about 12 ps
+# against the goal of 7, and 10 ps took 580 more hold buffers.
+export HOLD_SLACK_MARGIN      = 8
 export SETUP_SLACK_MARGIN     = 5
 
 # The routed stage keeps 30 ps of setup for the goal of 10, and gives the

@@ -5,6 +5,18 @@
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Port nets
+# Setup repair on global routes can rebuild a cone from a port's own net and
+# leave logic on the port beside its buffer. The nets of the data ports are
+# therefore kept from here on, each with its buffer alone. Earlier repairs
+# stay free to rebuffer them, since kept from the placed repair on they
+# changed the tree and cost the input ports hold buffers.
+set block [ord::get_db_block]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    [[$block findBTerm [get_name $port]] getNet] setDoNotTouch 1
+}
+
 estimate_parasitics -global_routing
 balance_trees global "Trees on global routes"
 
