@@ -1053,8 +1053,10 @@ Table 17 lists the releases of the block.
    1.3     750b729   metal-only ECO on release 1.2's final top,      SIGNOFF PASS for the tile
                      ``STATUS.frame_done`` and ``ID`` 0x53414202     and both tops, make
                                                                      signoff run 8
-   1.4     none yet  1.2 GHz speed grade of both levels from the     under way
-                     RTL that holds release 1.3's change
+   1.4     95a670a   1.2 GHz speed grade of both levels from the     SIGNOFF PASS at both
+                     RTL that holds release 1.3's change             levels, make signoff run 11
+   1.5     12aa173   1.2 GHz grade with the AXI4-Lite hand-off       SIGNOFF PASS at both
+                     mend, the top laid out again                    levels, make signoff run 14
    ======= ========= =============================================== ==========================
 
 In release 1.0 the response codes and read data stayed unknown after the
@@ -1089,7 +1091,12 @@ data input. From release 1.4 on, the change stands in ``rtl/``, ``tb/`` and
 ``doc/`` themselves, and synthesis maps the flag like any other register
 of ``axi_regs``.
 
-Releases 1.0 to 1.3 are rebuilt from a clean clone of their own commits.
+Release 1.5 mends the AXI4-Lite hand-off of ``axi_regs``, which in
+earlier releases could take up the last access again at an AXI4-Lite
+reset. Its top is laid out again, and its tile comes from release 1.4's
+RTL and flow unchanged.
+
+Releases 1.0 to 1.4 are rebuilt from a clean clone of their own commits.
 At commit 984d5dd ``make signoff`` builds and signs off release 1.0. At
 commit 4abfe56 it builds release 1.0's tile and top, applies the ECO and
 signs off the tile and both tops, and ``make gds-eco1`` builds release
@@ -1099,5 +1106,6 @@ gathers its hand-off set. At commit 750b729 ``make signoff`` builds release
 1.2's tile and top, applies release 1.3's patch and ECO and signs off the
 tile and both tops. ``make gds-eco2`` builds release 1.3's top alone, and
 ``make handoff-eco2`` and ``make handoff-check-eco2`` gather and load its
-hand-off set.
+hand-off set. At commit 95a670a ``make signoff`` builds and signs off
+release 1.4, and ``make handoff`` gathers its hand-off set.
 

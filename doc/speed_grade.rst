@@ -350,6 +350,12 @@ setup paths of both are the top's output ports (``scan_out[15]``,
 ``prim_ready``) and its input capture in ``u_input``, which the top's own
 sign-off read at +20 ps or more in T5.
 
+Release 1.5 lays the top out again after a mend in ``axi_regs``. It keeps
+the data ports' nets from the global-route repair on and repairs the
+routed top's hold to 8 ps, and make signoff run 14 at commit 12aa173 gave
+SIGNOFF PASS at both levels with every own check passing
+(``runs/speed_grade_trials.rst``, section 8).
+
 7 Order of Work
 ===============
 

@@ -243,3 +243,39 @@ each port from a named reference register and the top sees the tile
 through its Liberty view. The top's functional hold at FF reads +6.5 ps
 alone, against +2.2 ps in run 9's set and +6.8 ps in release 1.3's. The
 bad-input runs of section 3 were not made again.
+
+10 Release 1.5, Run 14
+======================
+
+``make handoff`` and ``make handoff-check`` ran in the clone of make
+signoff run 14 at commit ``12aa173`` after the run, with the drop maps of
+that run in ``runs/ir/``. They gathered release 1.5's set as in section 9
+and loaded each level alone. Every session loaded and timed with no
+unconstrained endpoint in functional mode, each GDS's top cell matched its
+LEF's size, and the target ended with status 0. Table 10 gives the slacks
+that the set read alone.
+
+.. table:: Table 10. Slacks of release 1.5's set loaded alone, run 14 (ps)
+
+   ============ ========== ====== ======== ======
+   Level        Mode       Corner Setup    Hold
+   ============ ========== ====== ======== ======
+   shadow_tile  func       SS     15.7     4.6
+   shadow_tile  func       FF     351.1    5.0
+   shadow_tile  scan_shift SS     5643.0   14.2
+   shadow_tile  scan_shift FF     5808.7   7.4
+   atlas_binner func       SS     30.2     19.3
+   atlas_binner func       FF     211.4    3.7
+   atlas_binner scan_shift SS     5451.7   34.0
+   atlas_binner scan_shift FF     5695.9   13.7
+   ============ ========== ====== ======== ======
+
+The tile's set reads as release 1.4's. The top's functional hold at FF
+reads +3.7 ps alone, against +6.5 ps in release 1.4's set and sign-off's
++12.7 ps, on input paths, for the reasons of section 9: the set's SDC
+counts each port from a named reference register, and the top sees the
+tile through its Liberty view. The routed stage now repairs hold to 8 ps
+in place of 10, which the set alone shows as the smaller figure, while
+sign-off and flat timing read +12.7 and +11.5 ps. The bad-input runs of
+section 3 were not made again.
+

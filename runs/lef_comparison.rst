@@ -86,3 +86,23 @@ Release 1.4 keeps release 1.3's outlines, pin order, pin sides, layers
 and shapes at both levels, and the bump array, which the grid's
 configuration fixes, is release 1.3's. Pin sides follow from the shapes,
 which match to 1 nm.
+
+4 Release 1.5
+=============
+
+Release 1.5's top is laid out again, with its pins placed from the same
+list. ``make lef-compare LEF_REFERENCE=FOLDER`` in the clone of make
+signoff run 14 at commit 12aa173, against release 1.3's abstracts built
+again at commit 750b729 as in section 3, passed at both levels::
+
+    pins               324                      324                      same
+    pin shapes         324 of 324 common pins match
+    lef_compare: PASS: shadow_tile outline and pins match
+    size               255 BY 350               255 BY 350               same
+    pins               580                      580                      same
+    pin shapes         580 of 580 common pins match
+    common pin shapes  970                      970                      same
+    lef_compare: PASS: atlas_binner outline and pins match
+
+The obstructions are the same as well.
+

@@ -166,3 +166,13 @@ atlas_binner_1200,func,make_signoff_10,79bcb90,signoff,30.3,0.0,13.3,,0,4538,SS/
 shadow_tile_1200,func,make_signoff_11,95a670a,signoff,15.7,0.0,11.5,249,0,4678,SS/FF; sign-off 1.6d; SIGNOFF PASS; 833.3 ps; 22.742 mW; 532 hold buffers
 atlas_binner_1200,func,make_signoff_11,95a670a,signoff,29.9,0.0,12.5,5,0,4558,SS/FF; sign-off 1.6d; SIGNOFF PASS; block 261.15 mW; 1777 hold buffers; port skew 26.9 ps
 atlas_binner_1200,func,flat_timing_11,95a670a,signoff,15.7,0.0,11.5,,,,SS/FF; both levels flat; both modes; joined inputs setup 9.2 at SS (report only)
+shadow_tile_1200,func,make_signoff_12,de4e467,signoff,15.7,0.0,11.5,249,0,4678,SS/FF; sign-off 1.6d; SIGNOFF PASS; as run 11; hand-off mend in the RTL
+atlas_binner_1200,func,make_signoff_12,de4e467,signoff,30.2,0.0,12.7,12,0,4575,SS/FF; sign-off 1.6d; SIGNOFF FAIL electrical; port_buffers at prim_valid; 1993 hold buffers over 1900
+shadow_tile_1200,func,make_signoff_13,262443d,signoff,15.7,0.0,11.5,249,0,4678,SS/FF; sign-off 1.6d; SIGNOFF PASS; as run 11
+atlas_binner_1200,func,make_signoff_13,262443d,route,,,12.4,,,,port nets kept from the placed repair; FIFO lead 22.6 ps; 2242 hold buffers; stopped after the routed stage
+atlas_binner_1200,func,hold_T10,262443d,route,,,12.3,,,,trial; wide heads under 36 ps fed one level higher; FIFO lead 39.8 ps; 3367 hold buffers; withdrawn
+atlas_binner_1200,func,hold_T11,262443d,route,,,11.2,,,,trial; run 13 with a routed hold margin of 8 ps; 2016 hold buffers
+atlas_binner_1200,func,hold_T12,262443d,signoff,30.2,0.0,12.7,,,,trial; port nets kept from global route on; hold margin 8 ps; 1409 hold buffers; electrical slack corners clocks PASS
+shadow_tile_1200,func,make_signoff_14,12aa173,signoff,15.7,0.0,11.5,249,0,4678,SS/FF; sign-off 1.6d; SIGNOFF PASS; as run 11; 532 hold buffers
+atlas_binner_1200,func,make_signoff_14,12aa173,signoff,30.2,0.0,12.7,40,0,4518,SS/FF; sign-off 1.6d; SIGNOFF PASS; release 1.5; block 261.30 mW; 1409 hold buffers; port skew 28.7 ps
+atlas_binner_1200,func,flat_timing_14,12aa173,signoff,15.7,0.0,11.5,,,,SS/FF; both levels flat; both modes; joined inputs setup 9.6 at SS (report only)

@@ -23,18 +23,18 @@ atlas_binner_1200,bench_first_write_cycles,20
 atlas_binner_1200,bench_tile_interval_x100,100
 atlas_binner_1200,bench_workload_from_ns,1036
 atlas_binner_1200,bench_workload_to_ns,2981
-atlas_binner_1200,cell_area_um2,4558.42
+atlas_binner_1200,cell_area_um2,4518.3
 atlas_binner_1200,core_area_um2,21933.9
 atlas_binner_1200,die_area_um2,89250
 atlas_binner_1200,excepted_endpoints,0
 atlas_binner_1200,exceptions,2
-atlas_binner_1200,hold_slack_ns,0.012506
+atlas_binner_1200,hold_slack_ns,0.012718
 atlas_binner_1200,period_ns,0.8333
-atlas_binner_1200,power_mw,261.149
-atlas_binner_1200,setup_slack_ns,0.029859
-atlas_binner_1200,synth_cells,20862
+atlas_binner_1200,power_mw,261.295
+atlas_binner_1200,setup_slack_ns,0.030205
+atlas_binner_1200,synth_cells,20605
 atlas_binner_1200,timed_endpoints,31410
-atlas_binner_1200,wire_length_um,551242
+atlas_binner_1200,wire_length_um,549331
 atlas_binner_eco1,bench_bin_interval_x100,198
 atlas_binner_eco1,bench_cycles,1800
 atlas_binner_eco1,bench_first_write_cycles,20

@@ -1,6 +1,6 @@
-=========================
+==========================
 Speed Grade Closure Trials
-=========================
+==========================
 
 1 Runs
 ======
@@ -68,7 +68,7 @@ hold-buffers-tile`` and ``make hold-buffers-top``.
    T2    the top's recovery guard at 20 ps            top   +15.8    +12.2   79.08 2,610   --
    T3    tile clock pins balanced by the view's       top   +19.0    +12.5   78.97 2,165   +3.7,
          latest register                                                                   +11.9
-   T4    tile outputs held 30 ps after the mean       tile  +16.2    +11.7   22.98 495     --
+   T4    tile outputs held 30 ps after the mean       tile  +16.2    +11.7   22.98 495
                                                       top   --       --      --    1,766   --
    T5    tile clock pins balanced by the tiles' mean  top   +20.0    +12.3   79.65 1,770   +8.5,
                                                                                            +11.7
@@ -263,7 +263,65 @@ stand, but the tree's reason for LVT, stages that scale alike between the
 corners, does not hold for them. This is a known weakness, not mended in
 release 1.4.
 
-8 Not Run
+8 Hold Buffers after the Hand-off Mend
+======================================
+
+Release 1.5 lays the top out again from the RTL with the AXI4-Lite
+hand-off mend. Make signoff run 12 at commit ``de4e467`` failed the top's
+``electrical`` check on ``prim_valid``, and its top held 1,993 hold
+buffers against the bound of 1,900 (``runs/make_signoff.rst``, section
+13). Run 12's top differed from run 11's by the mend alone, one gate in
+``axi_regs``, yet the input FIFO's 478 capture registers led their clock's
+mean by 32.0 ps at SS on placement wires in place of 62.1 ps before their
+delay buffer, and the routed stage found 418 hold endpoints at -54.5 ps
+where run 11's top had needed 1,777 buffers in all. Table 3 gives the
+trials that followed. T10 ran in a copy of run 13's build, and T11 and T12
+in copies of runs 13 and 12, each rebuilding the top from its floorplan on
+six or seven threads.
+
+.. table:: Table 3. Trials on the top after the hand-off mend
+
+   ===== ============================================ ========== ======= =======
+   Trial Change                                       FIFO lead  Hold    Routed
+                                                      (ps, SS)   buffers hold
+                                                                         (ps)
+   ===== ============================================ ========== ======= =======
+   run   port nets kept from the placed repair on     22.6       2,242   +12.4
+   13    (run 13 at ``262443d``, counted from the
+         routed stage's log, where it was stopped)
+   T10   run 13, and a head of more than 32 registers 39.8       3,367   +12.3
+         that leads by under 36 ps fed one level
+         higher and bounded again
+   T11   run 13 with a routed hold margin of 8 ps     22.6       2,016   +11.2
+   T12   port nets kept from the global-route repair  32.0       1,409   +11.4
+         on, routed hold margin 8 ps
+   ===== ============================================ ========== ======= =======
+
+T10 raised the FIFO's lead to 39.8 ps with one ``BUFx10`` after the second
+level, and the 44 registers of another head from 12.4 to 24.9 ps, but
+found 778 hold endpoints against run 13's tree, and ``make
+hold-causes-top`` put 1,241 buffers at input ports and 575 on paths from
+the tiles, against 850 and 27 in run 12. A larger lead alone does not hold
+the input paths, so the change was withdrawn. T11 showed the margin's
+share: 2,016 against run 13's 2,242. T12 kept run 12's tree, put the port
+nets out of reach of the repairs only from global routing on, where run
+12's repair had put an ``AND3`` and an ``AO21`` on ``prim_valid``, and
+repaired hold to 8 ps. ``make hold-buffers-top`` counted 1,409 (input
+ports 559, scan 384, registers 461, SRAMs 5). ``signoff run --only
+electrical,slack,corners,clocks`` passed all four on T12's top::
+
+    PASS  electrical   13 of 13 items passed, 98 s
+    PASS  slack        36 of 36 items passed, 100 s
+    PASS  corners      11 of 11 items passed, 100 s
+    PASS  clocks       13 of 13 items passed, 286 s
+    figures: period_ns=0.8333 setup_slack_ns=0.030205 hold_slack_ns=0.012718
+
+The input ports' registers stood within 28.7 ps of ``clk``'s mean at SS,
+against sign-off's bound of 41.7 ps, and ``make flat-timing`` read
+setup +15.7 ps and hold +11.5 ps, the top's own hold +12.1 ps at FF. The
+closing run, make signoff run 14, carries T12's scripts.
+
+9 Not Run
 =========
 
 No trial ran sign-off's full set of checks, and the drop of the top with
