@@ -366,16 +366,17 @@ ci-tile: place-tile
 
 # Everything that continuous integration runs, in three lanes side by side:
 # sign-off's RTL and bench checks of the top, those of the tile, and the
-# model's tests with the flows and early checks. The top's mutant check is
-# the longest, so its lane gets most of the cores. Each sign-off run has a
-# folder of its own, since a run empties its folder.
+# model's tests, the pool run in the four-state simulator, the flows and
+# early checks. The top's mutant check is the longest, so its lane gets most
+# of the cores. Each sign-off run has a folder of its own, since a run
+# empties its folder.
 CI_TOP_CORES   ?= 9
 CI_TILE_CORES  ?= 4
 CI_FLOW_CORES  ?= 2
 SIGNOFF_CORES  ?= 8
 
 CI_LANES       := ci-signoff-top ci-signoff-tile ci-flows
-CI_FLOW_STEPS  := ci-model ci-tile ci-top
+CI_FLOW_STEPS  := ci-model sim-pool ci-tile ci-top
 
 .PHONY: ci ci-signoff ci-signoff-tile ci-signoff-top ci-flows ci-model ci-top
 ci:

@@ -783,8 +783,9 @@ rounds outward, so that no covered bin is lost. It has its own tests of the
 projection rules on boxes around the light, across a face plane, on face
 boundaries and at extreme coordinates. ``model/gen_cases.py`` writes each
 testbench case, with its lights, primitives and expected lists, into
-``tests/cases/``, and the model's tests check that the committed cases match
-the generator. Among the cases, ``same_bin`` holds long runs of appends to
+``tests/cases/``, and the pool cases into ``tests/pool_cases/``, and the
+model's tests check that the committed cases match the generator. Among the
+cases, ``same_bin`` holds long runs of appends to
 one bin in every bank, so that forwarded appends meet a busy chunk register
 (Reference Model, section 4).
 
@@ -904,7 +905,18 @@ RTL, section 5).
                           frame end and read through each flush, overflow cleared
                           apart and together, and each reset alone and both
                           together in mid-frame
+   +test=overflow on the  frames of 16 chunks in one bin under pool limits of 4 to 12,
+   pool cases             whose discards must reach the upper bound of the Shadow
+                          Atlas Binner Interface, section 5.2, ``C - limit + 3``;
+                          sign-off's extra bench of the top, counted in its coverage
+                          and mutant checks
    ====================== ============================================================= =======================
+
+The pool cases put every chunk of a frame in one bank, so the other three
+banks hold their indices to the frame end, and an index that is neither
+sent nor held shows as one discard over the bound. The cases of
+``tests/cases/`` spread their chunks over the banks, where such a loss can
+stay inside the bound (Top-Level Testbench, section 3.1).
 
 Under the random pattern ``chunk_ready`` is high three cycles in four, with
 stalls of up to 1,500 cycles. The stretched pattern holds it low for up to

@@ -567,6 +567,48 @@ def frame_reuse_case(seed=61):
 
 
 # -----------------------------------------------------------------------------
+# Pool edges
+# -----------------------------------------------------------------------------
+
+# The pool cases, written to tests/pool_cases. The bench's overflow run plays
+# the cases named overflow and frame_reuse of the folder that +cases gives, so
+# these two carry those names.
+POOL_CHUNKS = 16
+
+
+def one_bank_lights():
+    return [bm.Light((0, 0, 0), 1 << 22, True, uniform_faces(0, 0, 5))] + \
+           [bm.Light((0, 0, 0), 1 << 22, False, uniform_faces(0, 0, 5))] * (bm.LIGHT_COUNT - 1)
+
+
+def one_bank_case(name, summary, seed, frames):
+    """Frames whose chunks all fall in one bin, each under its own limit.
+
+    The three banks that send nothing keep the indices that they hold in
+    advance, so each frame discards the most that the Interface allows,
+    POOL_CHUNKS - limit + 3 chunks.
+    """
+    rng = random.Random(seed)
+    origin = (0, 0, 0)
+    case = Case(name, summary, one_bank_lights(), limits=[limit for limit, _, _ in frames])
+    for _, column, row in frames:
+        for _ in range(bm.CHUNK_ENTRIES * POOL_CHUNKS - 2):
+            add_point(case, rng, origin, column, row)
+        case.end_frame()
+    return case
+
+
+def pool_cases():
+    return [
+        one_bank_case("overflow", "Frames of 16 chunks in one bin of bank 3, under pool limits of 4 to 8.",
+                      seed=111, frames=[(4, 1, 1), (5, 3, 5), (6, 31, 31), (7, 9, 1), (8, 1, 1)]),
+        one_bank_case("frame_reuse", "Frames of 16 chunks in one bin of banks 0, 1, 2 and 3 in turn, "
+                      "under pool limits of 8 to 12.",
+                      seed=112, frames=[(8, 0, 0), (9, 1, 0), (10, 0, 1), (11, 3, 3), (12, 2, 4)]),
+    ]
+
+
+# -----------------------------------------------------------------------------
 # Many faces
 # -----------------------------------------------------------------------------
 
@@ -810,21 +852,24 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"),
                         help="folder that receives one folder per case")
+    parser.add_argument("--pool-out", default=os.path.join(ROOT, "tests", "pool_cases"),
+                        help="folder that receives the pool cases")
     parser.add_argument("names", nargs="*", help="cases to write, all when none")
     args = parser.parse_args()
 
-    cases = all_cases()
-    known = {case.name for case in cases}
+    sets = [(all_cases(), args.out), (pool_cases(), args.pool_out)]
+    known = {case.name for cases, _ in sets for case in cases}
     unknown = set(args.names) - known
     if unknown:
         parser.error("unknown case " + ", ".join(sorted(unknown)))
-    for case in cases:
-        if args.names and case.name not in args.names:
-            continue
-        files = write_case(case, args.out)
-        meta = [int(line, 16) for line in files["meta.hex"]]
-        print(f"{case.name:<14} {meta[0]:6d} primitives {meta[1]:7d} entries "
-              f"{meta[2]:3d} frames {meta[3]:6d} chunks")
+    for cases, out in sets:
+        for case in cases:
+            if args.names and case.name not in args.names:
+                continue
+            files = write_case(case, out)
+            meta = [int(line, 16) for line in files["meta.hex"]]
+            print(f"{os.path.relpath(os.path.join(out, case.name), ROOT):<28} {meta[0]:6d} primitives "
+                  f"{meta[1]:7d} entries {meta[2]:3d} frames {meta[3]:6d} chunks")
 
 
 if __name__ == "__main__":

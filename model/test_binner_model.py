@@ -562,5 +562,43 @@ class CaseTest(unittest.TestCase):
         self.assertTrue({1, 5, 6} <= counts)
 
 
+class PoolCaseTest(unittest.TestCase):
+    """The pool cases of tests/pool_cases, which the overflow run also plays."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.cases = {case.name: case for case in gen_cases.pool_cases()}
+
+    def test_committed_cases_current(self):
+        for name, case in self.cases.items():
+            folder = os.path.join(gen_cases.ROOT, "tests", "pool_cases", name)
+            files = {}
+            for file_name in sorted(os.listdir(folder)):
+                with open(os.path.join(folder, file_name)) as handle:
+                    files[file_name] = handle.read().splitlines()
+            self.assertEqual(files, gen_cases.case_files(case), name)
+
+    def test_names(self):
+        self.assertEqual(set(self.cases), {"overflow", "frame_reuse"})
+
+    def test_one_bin_per_frame(self):
+        # All chunks of a frame in one bin, so the other three banks keep
+        # their held indices and the discards reach the Interface's bound
+        for case in self.cases.values():
+            for frame in case.model().ended_frames():
+                self.assertEqual(len(frame.lists), 1)
+                self.assertGreater(frame.chunk_count(), frame.limit - 3)
+
+    def test_limits(self):
+        # Limits of 4 to 7 at a frame start, and the count of indices left
+        # passing 4 within frames of every bank
+        frames = [frame for case in self.cases.values() for frame in case.model().ended_frames()]
+        self.assertEqual(sorted({frame.limit for frame in frames}), list(range(4, 13)))
+        banks = {bm.bin_bank(index) for frame in frames if frame.limit >= 8 for index in frame.lists}
+        self.assertEqual(banks, {0, 1, 2, 3})
+        starts = {frame.limit for frame in frames for index in frame.lists if bm.bin_bank(index) == 3}
+        self.assertTrue({4, 5, 6, 7} <= starts)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -38,3 +38,23 @@ max    = 268.0
 [[goal]]
 figure = "cell_area_um2"
 max    = 4763.8
+
+# -----------------------------------------------------------------------------
+# Pool cases
+# -----------------------------------------------------------------------------
+
+# The overflow run once more on tests/pool_cases, whose frames put all their
+# chunks in one bin, so that each frame discards the most that the Interface,
+# section 5.2, allows and one index lost more shows (tb/README.rst)
+[[extra_bench]]
+top      = "atlas_binner_tb"
+files    = ["tb/axi_lite_master.sv", "tb/chunk_scoreboard.sv", "tb/atlas_binner_tb.sv"]
+plusargs = ["+test=overflow +cases=tests/pool_cases"]
+
+# A slot marked exhausted with four to seven indices left: the pool run in
+# the four-state simulator fails on it, and so does the mutant check, which
+# runs the extra bench with no mutant on
+[[fault]]
+patch   = "tests/faults/pool_exhausted_early.patch"
+command = "make sim-pool"
+says    = "discarded, expected"

@@ -17,12 +17,16 @@ BENCH_PERIOD  ?= 0.8333
 BENCH_CASES   ?= tests/cases
 BENCH_SEED    ?= 1
 
-# The thirteen runs, one plusargs entry each, with + written as @ and the
+# The fourteen runs, one plusargs entry each, with + written as @ and the
 # space as a comma, so that make can iterate over them. Sign-off's list
-# takes twelve and carries the frame-done run in place of the eof run.
+# takes twelve and carries the frame-done run in place of the eof run, and
+# its extra bench the overflow run on the pool cases. A run that names its
+# own cases keeps them.
+POOL_RUN      := @test=overflow,@cases=tests/pool_cases
 BENCH_RUNS    ?= @test=workload @test=throughput @test=tile_rate @test=latency \
                  @test=reset @test=axi @test=eof @test=overflow @test=manyface \
-                 @test=random,@seed=1 @test=geometry @test=random,@seed=2 @test=frame_done
+                 @test=random,@seed=1 @test=geometry @test=random,@seed=2 @test=frame_done \
+                 $(POOL_RUN)
 
 # Registers and memories start from random values, as in gate simulation
 BENCH_VFLAGS  := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
@@ -46,10 +50,11 @@ define bench_table
 	@failed=0; total_start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 	    plusargs=$$(echo $$run | tr '@,' '+ '); \
-	    name=$$(echo $$run | tr -d '@' | tr ',' '_'); \
+	    name=$$(echo $$run | tr -d '@' | tr ',/' '_.'); \
 	    log=$(2)/$$name.log; \
+	    case "$$plusargs" in *+cases=*) cases= ;; *) cases=+cases=$(BENCH_CASES) ;; esac; \
 	    start=$$(date +%s.%N); \
-	    $(1) $$plusargs +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	    $(1) $$plusargs $$cases +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    verdict=$$(grep "^BENCH " $$log | tail -1); \
 	    figures=$$(grep "^FIGURE" $$log | cut -d' ' -f2- | tr '\n' ' '); \
@@ -86,5 +91,11 @@ bench-fault: $(BENCH_EXE)
 	fi
 
 sim: BENCH_FILES += $(BENCH_PROBES)
+
+# The overflow run on the pool cases alone, in the four-state simulator,
+# which builds it in seconds (section 3.1 of tb/README.rst)
+.PHONY: sim-pool
+sim-pool:
+	@$(MAKE) --no-print-directory sim BENCH_RUNS=$(POOL_RUN) BENCH_DIR=$(BUILD)/tb_pool
 
 -include tools/sim.mk
