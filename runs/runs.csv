@@ -176,3 +176,5 @@ atlas_binner_1200,func,hold_T12,262443d,signoff,30.2,0.0,12.7,,,,trial; port net
 shadow_tile_1200,func,make_signoff_14,12aa173,signoff,15.7,0.0,11.5,249,0,4678,SS/FF; sign-off 1.6d; SIGNOFF PASS; as run 11; 532 hold buffers
 atlas_binner_1200,func,make_signoff_14,12aa173,signoff,30.2,0.0,12.7,40,0,4518,SS/FF; sign-off 1.6d; SIGNOFF PASS; release 1.5; block 261.30 mW; 1409 hold buffers; port skew 28.7 ps
 atlas_binner_1200,func,flat_timing_14,12aa173,signoff,15.7,0.0,11.5,,,,SS/FF; both levels flat; both modes; joined inputs setup 9.6 at SS (report only)
+shadow_tile_1200,func,make_signoff_15,d8f092c,signoff,15.7,0.0,11.5,249,0,4678,SS/FF; sign-off 1.6d; SIGNOFF PASS; record unchanged from run 14
+atlas_binner_1200,func,make_signoff_15,d8f092c,signoff,30.2,0.0,12.7,40,0,4518,SS/FF; sign-off 1.6d; SIGNOFF PASS 29 checks; pool cases as extra bench; faults check judged; record unchanged from run 14
